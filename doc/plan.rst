@@ -1,0 +1,347 @@
+Cluster plan
+============
+
+The Antiparos-TRE trace reconstruction cluster rebuilds every combinational net
+of an emulated design from its captured flop and input states, so that users see
+full waveforms.
+One cluster contains eight identical gate-evaluation tiles (``tre_tile``) under a
+top (``tre_cluster``).
+Each tile corner-turns 32-bit capture rows into net words and evaluates four LUT4
+gates per cycle, each bitwise over a 32-bit word that holds one net's values over
+32 captured cycles.
+All tiles run one broadcast gate program, each on its own capture window.
+The process is ASAP7, the core clock runs at 1.0 GHz at the SS corner (0.63 V,
+100 C), and the design contains no macros.
+The ports, registers and behaviour are specified in the interface specification.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - placed
+     - planned size
+   * - tile
+     - ``tre_tile``
+     - eight copies of one hardened partition
+     - about 26,000 placed instances
+   * - cluster
+     - ``tre_cluster``
+     - top
+     - about 14,000 placed instances of its own
+
+The whole cluster is about 222,000 placed instances.
+``WINDOW_DEPTH`` is the sizing parameter of the tile (12 to 24, planned 16).
+It sets the result-ring depth and the width of the operand crossbar, which are
+most of the tile's logic.
+It is chosen after the first synthesis and placement to bring the tile nearest
+26,000 placed instances, and neither logic padding nor a cut in function is used
+to move a count.
+
+Tile
+----
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - port register
+     - registers ``instr_data`` and ``instr_valid``
+   * - queue
+     - six bundles, bypassed when empty; operand codes are decoded to one-hot here
+   * - decode (D)
+     - ring allocation, issue decision from registered state, program errors,
+       ``instr_credit``
+   * - execute (X)
+     - window read, operand crossbar, LUT units and write-back in one cycle
+   * - egress
+     - output register and a three-entry FIFO on ``res_*``
+
+Every tile port is registered inside the tile, so no timing path crosses a tile
+boundary without a flop at each end.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - cells, estimate at depth 16
+   * - transpose array, 32 x 32
+     - 1,024
+     - 4,500
+   * - result ring
+     - 512
+     - 2,300
+   * - capture ring
+     - 256
+     - 1,100
+   * - operand crossbar, 16 reads of 24 entries
+     -
+     - 9,000
+   * - four LUT units
+     -
+     - 1,600
+   * - instruction queue and decode
+     - 1,520
+     - 3,600
+   * - sequencer, capture port, egress
+     - 400
+     - 1,500
+
+The estimate totals 23,600 cells, about 27,000 once placed with taps, buffers and
+the clock tree.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The period is 1,000 ps.
+Setup uncertainty takes 30 ps and the 5% late derate about 45 ps of a full path,
+and a scan flop's clock-to-output and setup take about 90 ps, which leaves about
+835 ps of logic and wire between flops.
+The execute loop (window read through a 24-entry one-hot AND-OR, a 16:1 LUT
+multiplexer, the write-back multiplexer) was estimated at 650 to 700 ps.
+The decode-stage issue decision with the queue bypass was estimated at about
+830 ps, the tightest path, so the operand decode is moved ahead of D and the
+issue decision uses only registered state.
+
+Cluster top
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - instruction ingress
+     - two-entry skid buffer at the ``instr_*`` pins whose head is the issue
+       register at the spine centre
+   * - issue control
+     - eight credit counters, reset to the queue depth of 6; a bundle goes to all
+       tiles together when every counter is nonzero
+   * - capture and result slices
+     - one two-entry slice for each tile and direction
+   * - status
+     - four 32-bit counters and four sticky error bits for each tile
+   * - AHB-Lite slave
+     - ``hclk`` registers and the ``hclk`` side of the clock-crossing handshake
+   * - core port
+     - the ``clk`` side of the handshake and the core's copy of the configuration
+   * - synchronizers
+     - two flops for ``rst_n``, the handshake's request and acknowledge, and the
+       core-ready flag
+
+Credit loop and queue depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit spent when the issue register sends a bundle in cycle *t* comes back in
+four cycles.
+The tile's port register holds the bundle in *t* + 1, the bundle enters D at the
+end of *t* + 1, ``instr_credit`` is high in *t* + 2, and the counter shows the
+credit in *t* + 3.
+Four credits therefore sustain one bundle per cycle.
+The queue holds six bundles, so one more register stage can be added on the
+spine in each direction without losing rate.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - uncertainty (setup, hold)
+     - use
+   * - ``clk``
+     - ``func``
+     - 1.0 ns
+     - 30 ps, 8 ps
+     - core, every tile and the top's data path
+   * - ``hclk``
+     - ``func``
+     - 2.0 ns
+     - 60 ps, 8 ps
+     - AHB-Lite slave only, asynchronous to ``clk``
+   * - ``clk``, ``hclk``
+     - ``shift``
+     - 10 ns
+     - as in ``func``
+     - scan shift
+
+Both modes apply 5% on-chip variation, early and late, on cells and nets.
+The core clock enters at the south edge centre.
+The top tree runs along the spine to each tile's clock pin at the middle of the
+tile's south edge, and to the top's registers in the spine.
+Each tile's tree is built to 60 ps of skew.
+The top tree delays its own leaves by the tile insertion delay that the tile's
+timing view gives, so that paths between the spine and the tiles see little skew.
+``hclk`` clocks only the west block.
+Clock gates are ``ICGx1`` cells behind the ``tre_clock_gate`` wrapper, with the
+test enable driven by ``scan_en``.
+
+Skew shares
+~~~~~~~~~~~
+
+The skew limits are 80 ps inside a tile and 100 ps across the cluster, measured
+flat with each instance's IR drop included.
+The tile tree takes 60 ps, which leaves 20 ps inside the tile for the delay shift
+of clock-tree cells under IR drop.
+Across the cluster the top tree's mismatch against the tile insertion delay takes
+up to 30 ps, so the worst pair of flops in two tiles stays within 100 ps.
+
+Port budgets
+------------
+
+The cluster's port delays are the specification's, counted from the mean clock
+arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - budget outside the cluster
+   * - instruction stream
+     - ``clk``
+     - 350 ps in and out
+   * - capture rows
+     - ``clk``
+     - 400 ps in and out
+   * - result words
+     - ``clk``
+     - 450 ps in and out
+   * - AHB-Lite
+     - ``hclk``
+     - 0.9 ns in and out
+   * - scan
+     - both
+     - 4 ns in ``shift``, and in ``func`` for the scan ports
+
+Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF.
+
+The tile's budgets are the project's own.
+Every path into a tile starts at a spine register (the issue register, a capture
+slice, the core configuration) and every path out of it ends at one, across at
+most about 250 um of spine and channel.
+The spine's wire and buffers are given half the period on the way in, so a tile
+input arrives 500 ps after the clock, and 400 ps on the way out, so a tile output
+is needed 400 ps before the next edge.
+The tile keeps 500 ps behind each input flop's setup and 600 ps after each output
+flop's clock, which a registered port meets with margin.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a 2:1 rectangle with its long edge horizontal, at 52% utilization,
+which is set low because the crossbar is bound by wiring.
+Its outline follows from the synthesized cell area with scan flops: the core area
+is the cell area divided by 0.52, its width is the square root of twice that area
+and its height half the width.
+At 26,000 instances of about 0.137 um2 each this gives about 117 by 58.5 um.
+All pins sit on the south edge, which faces the spine, on M5 and M3.
+From west to east they run as capture, instruction, clock and reset, result, then
+configuration, status and scan.
+The transpose array is placed behind the capture pins, the window, crossbar and
+LUT units in the centre above the queue and decode registers, and egress behind
+the result pins.
+Tiles route signals on M1 to M6.
+
+Cluster
+~~~~~~~
+
+Two rows of four tiles sit around a spine that runs west to east.
+Top-row tiles are placed R0 with their pins facing down, and bottom-row tiles MX
+with their pins facing up, so that both rows show the spine the same pin order.
+Tile *k* sits in column *k*/2 from the west, in the bottom row for even *k*.
+The channels between tiles are 8 um wide, within the 12 um limit, enough for the
+M7 power straps and the repeaters of the north-south nets that cross them.
+
+Over the tiles M1 to M6 are blocked and M7 runs north to south, so every
+west-to-east net of the top runs in the spine.
+A cut through the spine carries about 250 nets: the 160 instruction bits, the jogs
+between the south segments and the tile pins, and the scan, status and credit
+wires.
+The spine's horizontal tracks are on M4 (48 nm pitch) and M6 (64 nm pitch), about
+36 tracks per um of height.
+A 20 um spine gives about 730 tracks, so the 250 nets take about a third and leave
+the rest for the top's local wiring.
+The cluster is then 2 x 58.5 + 20 = 137 um tall, at least 135 um, so three bump
+rows land on it.
+The west block holds the AHB-Lite slave, the synchronizers and the scan ports at
+the west end of the spine.
+
+The south edge holds the instruction, capture and result pins on M7 in the
+trace-store partition's bank order (see the interface specification), and their
+nets cross the bottom-row tiles on M7 to the spine.
+The top routes on M1 to M7, and M8 and M9 carry power only.
+
+Power
+-----
+
+Supply enters at bumps on a 50 um array, alternating VDD and VSS.
+Bump (*i*, *j*) sits at (25 + 50 *i*, 25 + 50 *j*) um from the die origin and is
+VDD where *i* + *j* is even.
+A VDD and a VSS strap run on M8 under every bump row and on M9 under every bump
+column, with more straps between them.
+M7 straps reach down to the tile supply pins, which are the tile's M6 straps, and
+to the spine's own grid.
+Each tile has M1 and M2 rails and M5 and M6 straps.
+
+The static IR limit is 3% of 0.70 V at 1.25 times power-virus power, and 2% at
+clock-tree cells.
+Static drop scales with current, so at the power-virus power itself the limits are
+2.4% and 1.6%.
+A tile's clock buffers and gates stand in the same rows as its densest logic and
+share its rails, so they see nearly the same drop inside the tile.
+The shares are therefore set so that every tile cell, clock-tree cells included,
+meets the clock-tree limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - every cell
+     - clock-tree cells
+     - sign-off bar of the level
+   * - cluster grid, bumps to tile pins and spine cells
+     - 0.9%
+     - 0.9%
+     - 1.4%
+   * - tile, fed at its pins
+     - 0.7%
+     - 0.7%
+     - 1.0%
+   * - sum in each tile instance
+     - 1.6%
+     - 1.6%
+     - 2.4%
+
+Each level's sign-off bar is the specification's limit for that level.
+The per-instance IR table adds each tile instance's worst pin drop to the tile's
+own drop, for the power-virus and the sustained workloads, and holds every cell
+to 2.4% and every clock-tree cell to 1.6%.
+The split is confirmed by the early IR run of the cluster grid.
+
+Scan
+----
+
+Every flop is scanned, and every clock gate's test enable is ``scan_en``.
+A tile has two chains.
+Cluster chain *k* (0 to 7) runs from ``scan_in[k]`` through tile *k*'s chain 0,
+its chain 1 and a share of the top's ``clk`` flops to ``scan_out[k]``.
+Chain 8 holds every ``hclk`` flop.
+No chain mixes clocks, and no chain ends on the first stage of a synchronizer.

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+verdict() {
+    local report=$1
+    tail -n 1 "$report" | grep -E -q '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+signoff_only() {
+    local config=$1 checks=$2 out=$3
+    signoff run "signoff/$config.toml" --only "$checks" > "$out" 2>&1
+    local status=$?
+    cat "$out"
+    [ $status -eq 0 ] && verdict "$out"
+}
+
+signoff_early() {
+    local config=$1 input=$2 out=$3
+    signoff run "signoff/$config.toml" --early "$input" > "$out" 2>&1
+    local status=$?
+    cat "$out"
+    [ $status -eq 0 ] && verdict "$out"
+}
+
+mkdir -p build/ci
+
+step "function, cluster" signoff_only tre_cluster lock,design,bench build/ci/function_cluster.txt
+step "function, tile" signoff_only tre_tile lock,design build/ci/function_tile.txt
+step "tile through placement" make place LEVEL=tre_tile THREADS="$threads"
+step "tile floorplan targets" make check-floorplan LEVEL=tre_tile
+step "tile early sign-off" signoff_early tre_tile build/tre_tile/3_place.odb build/ci/early_tile.txt
+step "cluster synthesis" make synth LEVEL=tre_cluster THREADS="$threads"
+step "cluster early sign-off" signoff_early tre_cluster build/tre_cluster/1_synth.v build/ci/early_cluster.txt
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

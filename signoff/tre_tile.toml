@@ -1,0 +1,45 @@
+include = "signoff/tre_tile.limits.toml"
+design = "designs/tre_tile.json"
+
+[files]
+synth = "build/tre_tile/1_synth.v"
+odb = "build/tre_tile/6_final.odb"
+gds = "build/tre_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/tre_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/tre_tile.shift.sdc"]
+
+# tile port budgets, derived in the plan from the spine's one-cycle paths
+[[timing.port]]
+name = ["instr_*", "cap_*", "res_*", "cfg_*", "stat_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
