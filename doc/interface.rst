@@ -159,8 +159,10 @@ Ports
 ~~~~~
 
 All ports sit on the tile's south edge and belong to ``clk``.
-Every input is registered in the tile before it is used, except ``clk``, and every
-output comes from a register, so no path crosses a tile combinationally.
+Every input is registered in the tile before it is used, except ``clk`` and the
+handshake control of the capture and result ports (``cap_valid`` steers the skid
+buffer and ``res_ready`` pops egress), and every output comes from a register, so
+no path crosses a tile combinationally.
 
 .. list-table::
    :header-rows: 1
@@ -277,9 +279,9 @@ While D holds a bundle, ``stat_stall`` pulses each cycle.
 
 With no stall, a tile evaluates four gates, accepts one capture row and sends one
 result word in every cycle.
-A bundle at the tile port in cycle *t* enters D at the end of *t* + 1, executes
-in *t* + 2 and, with egress empty, its emitted word is on ``res_data`` with
-``res_valid`` in cycle *t* + 4.
+A bundle at the tile port in cycle *t* enters D at the end of *t* + 1, is decided
+in D in *t* + 2, executes in *t* + 3 and, with egress empty, its emitted word is on
+``res_data`` with ``res_valid`` in cycle *t* + 4.
 The latency from tile port to tile port is therefore 4 cycles.
 
 Capture port and transpose array
@@ -307,7 +309,8 @@ Disabled tile
 ~~~~~~~~~~~~~
 
 While ``cfg_enable`` is low, the tile accepts every capture row and discards it,
-holds its transpose array empty, gives every load an all-zero word without waiting,
+holds its transpose state at reset with the read index at 0, so program error 3
+is never flagged, gives every load an all-zero word without waiting,
 and drops every emit.
 Bundles still issue, execute and return credits, so the other tiles keep running.
 ``cfg_enable`` must change only while no bundle is in flight.

@@ -55,7 +55,8 @@ Pipeline
    * - port register
      - registers ``instr_data`` and ``instr_valid``
    * - queue
-     - six bundles, bypassed when empty; operand codes are decoded to one-hot here
+     - six bundles, bypassed when empty; slot fields, ring offsets, the lowest
+       emitting slot and program errors 0 to 2 are worked out on the way into D
    * - decode (D)
      - ring allocation, issue decision from registered state, program errors,
        ``instr_credit``
@@ -111,8 +112,10 @@ and a scan flop's clock-to-output and setup take about 90 ps, which leaves about
 The execute loop (window read through a 24-entry one-hot AND-OR, a 16:1 LUT
 multiplexer, the write-back multiplexer) was estimated at 650 to 700 ps.
 The decode-stage issue decision with the queue bypass was estimated at about
-830 ps, the tightest path, so the operand decode is moved ahead of D and the
-issue decision uses only registered state.
+830 ps, the tightest path, so everything that the decision needs is decoded
+ahead of D and the decision uses only registered state.
+The operand codes are decoded to one-hot between D and X, where they do not
+depend on state.
 
 Cluster top
 -----------
