@@ -42,8 +42,8 @@
   "bench": {
     "top": "tre_cluster_tb",
     "files": [
-      "tb/tre_stimulus_pkg.sv",
       "tb/tre_ref_model.sv",
+      "tb/tre_stimulus_pkg.sv",
       "tb/tre_ahb_master.sv",
       "tb/tre_cluster_tb.sv"
     ],
@@ -52,12 +52,24 @@
     "seconds": 40,
     "plusargs": [
       "+test=virus",
-      "+test=sustained"
+      "+test=sustained",
+      "+test=basic",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=reset_sweep",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tre_ref_model.sv",
-  "macros": [],
+  "macros": [
+    "tre_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",

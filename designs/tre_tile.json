@@ -37,8 +37,8 @@
       "rtl/tre_ahb_slave.sv",
       "rtl/tre_core_port.sv",
       "rtl/tre_cluster.sv",
-      "tb/tre_stimulus_pkg.sv",
       "tb/tre_ref_model.sv",
+      "tb/tre_stimulus_pkg.sv",
       "tb/tre_ahb_master.sv",
       "tb/tre_cluster_tb.sv"
     ],
@@ -47,7 +47,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=virus",
-      "+test=sustained"
+      "+test=sustained",
+      "+test=basic",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=reset_sweep",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.g_tile[0].u_tile"
   },

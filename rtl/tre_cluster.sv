@@ -112,11 +112,12 @@ module tre_cluster
       .out_ready    (tile_cap_ready[k])
     );
 
+    // the result slice is cleared one stage early, so res_valid is already low in the top's first reset cycle
     tre_skid #(
       .WIDTH (32)
     ) u_result_slice (
       .clk          (clk),
-      .rst_n        (reset_n),
+      .rst_n        (early_rst_n),
       .ready_enable (early_rst_n),
       .test_enable  (scan_en),
       .in_data      (tile_res_data[k]),

@@ -43,10 +43,17 @@ signoff_early() {
     [ $status -eq 0 ] && verdict "$out"
 }
 
+expect_failure() {
+    "$@"
+    [ $? -eq 1 ]
+}
+
 mkdir -p build/ci
 
 step "function, cluster" signoff_only tre_cluster lock,design,bench build/ci/function_cluster.txt
 step "function, tile" signoff_only tre_tile lock,design build/ci/function_tile.txt
+step "four-state reset check" scripts/reset_xcheck.sh
+step "four-state reset check fails on its bad case" expect_failure scripts/reset_xcheck.sh --case reset_xcheck_bad
 step "tile through placement" make place LEVEL=tre_tile THREADS="$threads"
 step "tile floorplan targets" make check-floorplan LEVEL=tre_tile
 step "tile early sign-off" signoff_early tre_tile build/tre_tile/3_place.odb build/ci/early_tile.txt
