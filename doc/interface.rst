@@ -22,7 +22,7 @@ Resets are synchronous and active low.
 All figures in cycles are ``clk`` cycles unless stated.
 ``WINDOW_DEPTH`` is the result-ring depth, a parameter of the tile package
 (``tre_pkg``) that is never overridden at instantiation.
-Its value is 16 and can be read in the ``ID`` register.
+Its value is 15 and can be read in the ``ID`` register.
 
 Instruction format
 ------------------
@@ -502,7 +502,7 @@ Register map
      - ``STATUS``
      - RO
      - hclk
-     - 0
+     - 0, then bit 0 follows the core
      - bit 0 ``CORE_READY``: the core is out of reset and configured; bit 1
        ``CFG_PENDING``: a configuration transfer is due or in flight
    * - 0x10
@@ -562,6 +562,10 @@ A write to a core-domain register whose data phase meets ``hresetn`` may still
 take effect.
 A write to ``COUNTER_CLEAR`` follows the same rule.
 ``CTRL`` and ``TILE_ENABLE`` can be read and written at any time.
+``hresetn`` alone leaves the core configured, so ``CORE_READY`` reads 1 again a few
+``hclk`` cycles after it, and a core-domain access in the first cycle after
+``hresetn`` may be answered either way: ERROR with no effect, or OKAY with its
+effect.
 
 Accesses that meet a core update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

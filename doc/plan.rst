@@ -41,6 +41,29 @@ It is chosen after the first synthesis and placement to bring the tile nearest
 26,000 placed instances, and neither logic padding nor a cut in function is used
 to move a count.
 
+.. list-table::
+   :header-rows: 1
+
+   * - ``WINDOW_DEPTH``
+     - placed instances
+     - cell area
+     - outline at 52%
+     - setup WNS at SS, placed
+   * - 16
+     - 26,677
+     - 4,002 um2
+     - 124.74 x 62.37 um
+     - +20 ps
+   * - 15
+     - 25,698
+     - 3,899 um2
+     - 123.12 x 61.56 um
+     - +66 ps
+
+Both rows come from the tile flow through placement (run record
+``tile_first_placement``).
+Depth 15 comes nearest 26,000 and is the chosen depth.
+
 Tile
 ----
 

@@ -1,7 +1,7 @@
 package tre_pkg;
 
   // result-ring depth, allowed from 12 to 24
-  localparam int WINDOW_DEPTH = 16;
+  localparam int WINDOW_DEPTH = 15;
 
   // data path sizes
   localparam int WORD_WIDTH = 32;
