@@ -382,7 +382,7 @@ Ports
      - in
      - 1
      -
-     - fabric clock, 500 MHz, asynchronous to ``clk``
+     - fabric clock, 500 MHz or slower, asynchronous to ``clk``
    * - ``hresetn``
      - in
      - 1

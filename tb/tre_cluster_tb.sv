@@ -26,6 +26,8 @@ module tre_cluster_tb;
   // two rows wait in the cluster slice and two in the tile skid buffer
   localparam int SLICE_ROWS = 2;
   localparam int SKID_ROWS = 2;
+  localparam int SLICE_WORDS = 2;
+  localparam int EGRESS_WORDS = 4;
   localparam int PIN_TO_PIN_LATENCY = 6;
   localparam int CLUSTER_LATENCY = 2;
   localparam int IN_FLIGHT_BUNDLES = 10;
@@ -683,6 +685,10 @@ module tre_cluster_tb;
 
   task automatic clear_counters();
     write_register(REGISTER_COUNTER_CLEAR, 32'h1);
+    counters_cleared();
+  endtask
+
+  function automatic void counters_cleared();
     model.clear_counters();
     instr_since_clear = 0;
     for (int tile = 0; tile < TILE_COUNT; tile++) begin
@@ -691,7 +697,7 @@ module tre_cluster_tb;
       slice_rows_at_clear[tile] = slice_rows(tile);
       disabled_since_clear[tile] = !model.tiles[tile].enabled;
     end
-  endtask
+  endfunction
 
   task automatic expect_counter(input int tile, input int counter, input longint expected, input string what);
     bit [31:0] data;
@@ -883,6 +889,32 @@ module tre_cluster_tb;
     end
   endtask
 
+  // Holds every res_ready low until the egress and result slice of each
+  // enabled tile are full, so that a reset meets words in all of them.
+  task automatic fill_results();
+    int waited;
+    bit full;
+
+    for (int tile = 0; tile < TILE_COUNT; tile++) begin
+      res_ready_force[tile] = 0;
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      full = 1'b1;
+      for (int tile = 0; tile < TILE_COUNT; tile++) begin
+        if (model.tiles[tile].enabled && model.tiles[tile].expected.size() < EGRESS_WORDS + SLICE_WORDS) begin
+          full = 1'b0;
+        end
+      end
+    end while (!full && waited < 1000);
+    if (!full) begin
+      fail("the result ports did not fill with res_ready low");
+    end
+    clock_cycles(16);
+  endtask
+
   function automatic longint all_words();
     longint total;
 
@@ -914,6 +946,73 @@ module tre_cluster_tb;
     end
     return bundle;
   endfunction
+
+  // IDLE transfers to a core register with the opposite hwrite, then the access
+  function automatic void issue_after_idle(ref expected_response_t list[$], input int idles,
+                                           input ahb_request_t request, input bit check_data,
+                                           input bit [31:0] expected);
+    repeat (idles) begin
+      issue_expect(list, ahb.make_request(!request.write, REGISTER_ERROR, '0, 3'd2, TRANS_IDLE), 1'b0, 1'b0, '0);
+    end
+    issue_expect(list, request, 1'b0, check_data, expected);
+  endfunction
+
+  // Core-domain writes after core-domain reads and the reverse, back to back
+  // and with IDLE transfers between. Each effect is read back. The IDLE
+  // transfers let the handshake return to idle before the next access starts.
+  task automatic direction_changes(input string what);
+    bit [159:0] bundles[$];
+    expected_response_t checks[$];
+    bit [31:0] errors;
+    bit [31:0] mask;
+    int idles;
+    int tile;
+    int other;
+
+    rows_off(8'hff);
+    wait_rows_settled();
+    for (int pass = 0; pass < 2; pass++) begin
+      idles = pass * 4;
+      tile = $urandom_range(0, TILE_COUNT - 1);
+      other = (tile + $urandom_range(1, TILE_COUNT - 1)) % TILE_COUNT;
+
+      // errors 1 and 2 in every tile
+      bundles.delete();
+      bundles.push_back(generator.make_error_bundle(ERROR_EMIT, 1'b0));
+      bundles.push_back(generator.make_error_bundle(ERROR_RESERVED, 1'b0));
+      send(bundles);
+      wait_quiet();
+      errors = model.error_register();
+
+      // reads after writes that change nothing
+      issue_after_idle(checks, idles, ahb.make_request(1'b1, REGISTER_ERROR, 32'h0), 1'b0, '0);
+      issue_after_idle(checks, idles, ahb.make_request(1'b0, REGISTER_ERROR, '0), 1'b1, errors);
+      issue_after_idle(checks, idles, ahb.make_request(1'b1, REGISTER_COUNTER_CLEAR, 32'hffff_fffe), 1'b0, '0);
+      issue_after_idle(checks, idles, ahb.make_request(1'b0, REGISTER_ERROR, '0), 1'b1, errors);
+      issue_after_idle(checks, idles, ahb.make_request(1'b1, REGISTER_ERROR, 32'h0), 1'b0, '0);
+      issue_after_idle(checks, idles, ahb.make_request(1'b0, count_offset(tile, COUNT_BUNDLES), '0), 1'b1,
+                       32'(instr_since_clear));
+      issue_after_idle(checks, idles, ahb.make_request(1'b0, REGISTER_ERROR, '0), 1'b1, errors);
+      collect_responses(checks, {what, ": reads after writes"});
+
+      // a write-1-to-clear and a counter clear, each after a read
+      mask = errors & $urandom();
+      mask[4 * tile + ERROR_RESERVED] = 1'b1;
+      issue_after_idle(checks, idles, ahb.make_request(1'b0, count_offset(other, COUNT_WORDS), '0), 1'b1,
+                       32'(words_since_clear[other]));
+      issue_after_idle(checks, idles, ahb.make_request(1'b1, REGISTER_ERROR, mask), 1'b0, '0);
+      issue_after_idle(checks, idles, ahb.make_request(1'b0, REGISTER_ERROR, '0), 1'b1, errors & ~mask);
+      issue_after_idle(checks, idles, ahb.make_request(1'b1, REGISTER_COUNTER_CLEAR, 32'h1), 1'b0, '0);
+      issue_after_idle(checks, idles, ahb.make_request(1'b0, count_offset(tile, COUNT_BUNDLES), '0), 1'b1, 32'h0);
+      issue_after_idle(checks, idles, ahb.make_request(1'b0, count_offset(other, COUNT_WORDS), '0), 1'b1, 32'h0);
+      collect_responses(checks, {what, ": writes after reads"});
+      model.clear_errors(mask);
+      counters_cleared();
+      check_errors(what);
+      clear_errors(32'hffff_ffff);
+    end
+    rows_on(8'hff);
+  endtask
 
   // tests
 
@@ -1671,6 +1770,14 @@ module tre_cluster_tb;
     end
     collect_responses(checks, "random transfers");
     ahb.idle_percent = 0;
+
+    // The handshake holds its request fields for the whole request at any ratio of the
+    // clocks. At 500 MHz the core takes a request within one hclk cycle of its rise, so the
+    // accesses are repeated at half the hclk rate, where a field that settles late is seen.
+    direction_changes("core-domain direction changes");
+    fabric_period = 4.0;
+    direction_changes("core-domain direction changes at half the hclk rate");
+    fabric_period = 2.0;
     check_errors("end");
     check_counters("end");
   endtask
@@ -1685,16 +1792,18 @@ module tre_cluster_tb;
     bring_up();
     change_enables(8'h7e);
 
-    // minimum rst_n alone in traffic
+    // minimum rst_n alone in traffic, with the result ports full
     rows_on(8'hff);
     results_ready(80);
     generator.emit_percent = 80;
     feeder_on = 1'b1;
     clock_cycles(400);
+    fill_results();
     core_reset(4);
     previous = instr_total;
     clock_cycles(80);
     wait_configured();
+    results_ready(80);
     clock_cycles(300);
     if (instr_total == previous) begin
       fail("no bundle taken after rst_n: CTRL.RUN was not sent again");
@@ -1801,7 +1910,21 @@ module tre_cluster_tb;
     rows_off(8'hff);
     wait_rows_settled();
     change_enables(8'hff);
+
+    // minimum rst_n with the egress and result slice of every tile full
     rows_on(8'hff);
+    results_ready(100);
+    feeder_on = 1'b1;
+    clock_cycles(100);
+    fill_results();
+    core_reset_and_recover(4);
+    results_ready(100);
+    clock_cycles(200);
+    feeder_on = 1'b0;
+    wait_quiet();
+    check_errors("rst_n with every egress full");
+    check_counters("rst_n with every egress full");
+
     bundles.delete();
     generator.make_run(bundles, BLOCK_WORDS * 2 - generator.run_loads, 4, 1'b1);
     send(bundles);
@@ -1989,9 +2112,11 @@ module tre_cluster_tb;
     generator.emit_percent = 80;
     feeder_on = 1'b1;
 
-    // both together from a state left by random traffic, at several offsets
+    // both together from a state left by random traffic, at several offsets,
+    // with every result port full
     for (int step = 0; step < 6; step++) begin
       clock_cycles($urandom_range(100, 250));
+      fill_results();
       fork
         core_reset(4);
         begin
@@ -2003,6 +2128,7 @@ module tre_cluster_tb;
       write_ctrl(1'b1);
       clock_cycles(60);
       wait_configured();
+      results_ready(70);
     end
 
     // hresetn first, then rst_n
