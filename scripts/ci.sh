@@ -23,13 +23,12 @@ step() {
 }
 
 verdict() {
-    local report=$1
-    tail -n 1 "$report" | grep -E -q '^SIGNOFF (PASS|OPEN|PARTIAL)'
+    tail -n 1 "$1" | grep -E -q '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
 signoff_only() {
     local config=$1 checks=$2 out=$3
-    signoff run "signoff/$config.toml" --only "$checks" > "$out" 2>&1
+    signoff run "signoff/$config.toml" --only "$checks" --out "build/ci/$config.only" > "$out" 2>&1
     local status=$?
     cat "$out"
     [ $status -eq 0 ] && verdict "$out"
@@ -48,17 +47,29 @@ expect_failure() {
     [ $? -eq 1 ]
 }
 
-mkdir -p build/ci
+# the bench and its mutants run beside the flow, which takes the other cores
+finished() {
+    cat "$1"
+    [ "$(tail -n 1 "$2")" = 0 ]
+}
 
-step "function, cluster" signoff_only tre_cluster lock,design,bench build/ci/function_cluster.txt
+mkdir -p build/ci
+( signoff run signoff/tre_cluster.toml --only lock,design,bench,mutants --out build/ci/tre_cluster.only \
+    > build/ci/function_cluster.txt 2>&1; verdict build/ci/function_cluster.txt; echo $? > build/ci/function_cluster.status ) &
+function_job=$!
+
 step "function, tile" signoff_only tre_tile lock,design build/ci/function_tile.txt
-step "four-state reset check" scripts/reset_xcheck.sh
+step "four-state reset check" make reset-xcheck
 step "four-state reset check fails on its bad case" expect_failure scripts/reset_xcheck.sh --case reset_xcheck_bad
 step "tile through placement" make place LEVEL=tre_tile THREADS="$threads"
-step "tile floorplan targets" make check-floorplan LEVEL=tre_tile
+step "tile constraints and floorplan targets" make check LEVEL=tre_tile THREADS="$threads"
+step "floorplan check on its cases" make check-cases
 step "tile early sign-off" signoff_early tre_tile build/tre_tile/3_place.odb build/ci/early_tile.txt
 step "cluster synthesis" make synth LEVEL=tre_cluster THREADS="$threads"
 step "cluster early sign-off" signoff_early tre_cluster build/tre_cluster/1_synth.v build/ci/early_cluster.txt
+
+wait "$function_job"
+step "function and mutants, cluster" finished build/ci/function_cluster.txt build/ci/function_cluster.status
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

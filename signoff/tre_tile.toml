@@ -16,7 +16,7 @@ sdc = ["sdc/tre_tile.shift.sdc"]
 
 # tile port budgets, derived in the plan from the spine's one-cycle paths
 [[timing.port]]
-name = ["instr_*", "cap_*", "res_*", "cfg_*", "stat_*"]
+name = ["rst_n", "instr_*", "cap_*", "res_*", "cfg_*", "stat_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.4]

@@ -1,0 +1,106 @@
+LEVEL ?= tre_tile
+THREADS ?= 8
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+BUILD := build/$(LEVEL)
+DESIGN := designs/$(LEVEL).json
+TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN))
+FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+
+export LEVEL THREADS TOP FILES
+export BUILD_DIR := $(BUILD)
+
+LIBRARY := flow/lib/kit.tcl flow/lib/openroad.tcl flow/lib/scan.tcl
+TOOLS = $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version) $(FLOW_HOME)
+
+SYNTH_INPUTS = $(DESIGN) $(FILES) flow/synth.tcl flow/lib/kit.tcl flow/$(LEVEL)/setup.tcl
+FLOORPLAN_INPUTS = flow/floorplan.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl \
+  $(wildcard flow/$(LEVEL)/floorplan.tcl) sdc/$(LEVEL).func.sdc
+PLACE_INPUTS = flow/place.tcl flow/layout_image.py $(LIBRARY) flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/eco.tcl \
+  sdc/$(LEVEL).func.sdc
+CHECK_INPUTS = flow/check.tcl scripts/check_floorplan.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl \
+  sdc/$(LEVEL).func.sdc sdc/$(LEVEL).shift.sdc
+
+# A stage reruns only when the hash of its inputs, the tools, the thread count and the
+# previous stage's hash differs from the one stored beside its output.
+# $(1) stage, $(2) output, $(3) inputs, $(4) previous stage, $(5) command
+define stage
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@hash=$$( { sha256sum $(3); echo "$(TOOLS) threads $(THREADS)"; \
+	    $(if $(4),cat $(BUILD)/$(4).hash;) } | sha256sum | cut -c1-64 ) || exit 1; \
+	if [ -f $(BUILD)/$(2) ] && [ "$$(cat $(BUILD)/$(1).hash 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(LEVEL) $(1): up to date"; \
+	else \
+	  rm -f $(BUILD)/$(1).hash; \
+	  echo "$(LEVEL) $(1): running, log in $(BUILD)/logs/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ! { $(5); } > $(BUILD)/logs/$(1).log 2>&1; then \
+	    tail -n 30 $(BUILD)/logs/$(1).log; echo "$(LEVEL) $(1): failed"; exit 1; \
+	  fi; \
+	  echo "$$hash" > $(BUILD)/$(1).hash; \
+	  echo "$(LEVEL) $(1): $$(( $$(date +%s) - start )) s" | tee $(BUILD)/reports/$(1).time; \
+	fi
+endef
+
+.PHONY: synth floorplan place check check-cases cts route finish clean reset-xcheck ci
+
+synth:
+	$(call stage,1_synth,1_synth.v,$(SYNTH_INPUTS),,$(YOSYS) -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,2_floorplan,2_floorplan.odb,$(FLOORPLAN_INPUTS),1_synth,\
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/floorplan.tcl)
+
+place: floorplan
+	$(call stage,3_place,3_place.odb,$(PLACE_INPUTS),2_floorplan,\
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/place.tcl && \
+	  $(PYTHON) flow/layout_image.py $(BUILD)/3_place.cells $(BUILD)/reports/3_place.png)
+
+# the placed design against its constraints, and the tile against its floorplan and scan targets
+FLOORPLAN_CHECK = $(if $(filter tre_tile,$(LEVEL)),\
+  && DESIGN=$(BUILD)/3_place.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl)
+
+check: place
+	$(call stage,3_check,reports/3_check_func.txt,$(CHECK_INPUTS),3_place,\
+	  MODE=func $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/check.tcl && \
+	  MODE=shift $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/check.tcl \
+	  $(FLOORPLAN_CHECK))
+
+# a case with an .expect file must fail the floorplan check with that message, any other
+# must pass it
+check-cases:
+	@mkdir -p $(BUILD)/cases
+	@for design in tests/cases/*.def; do \
+	  name=$$(basename $$design .def); \
+	  DESIGN=$$design LEVEL=tre_tile $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(BUILD)/cases/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ -f tests/cases/$$name.expect ]; then \
+	    expected=$$(cat tests/cases/$$name.expect); \
+	    if [ $$status -eq 0 ] || ! grep -q -F "$$expected" $(BUILD)/cases/$$name.log; then \
+	      echo "$$design: does not fail with '$$expected'"; exit 1; \
+	    fi; \
+	    echo "$$design: fails as expected"; \
+	  elif [ $$status -ne 0 ]; then \
+	    echo "$$design: fails, log in $(BUILD)/cases/$$name.log"; exit 1; \
+	  else \
+	    echo "$$design: passes"; \
+	  fi; \
+	done
+
+cts route finish:
+	@echo "$(LEVEL) $@: not built yet" >&2
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)
+
+# four-state simulation: no control output unknown after reset
+reset-xcheck:
+	scripts/reset_xcheck.sh $(if $(NETLIST),--netlist "$(NETLIST)") $(if $(CELL_MODELS),--cell-models "$(CELL_MODELS)")
+
+# the checks that CI runs on every landing
+ci:
+	bash scripts/ci.sh

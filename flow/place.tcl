@@ -1,0 +1,37 @@
+source flow/lib/openroad.tcl
+source flow/lib/scan.tcl
+source flow/$level/setup.tcl
+source flow/$level/eco.tcl
+
+read_stage $build_dir/2_floorplan.odb func
+set_dont_use $kit_dont_use_repair
+
+# global placement, with the floorplan's guides
+remove_buffers
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+remove_guides
+
+# scan chains by location
+stitch_scan_chains $place_scan_chains scan_in scan_out 10
+
+# port buffers and electrical repair
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# timing repair with the slow and fast corners loaded
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $eco_max_utilization
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_area 3_place
+report_timing_summary 3_place
+puts [exec cat $reports_dir/3_place.summary]
+write_cell_boxes $build_dir/3_place.cells
+write_db $build_dir/3_place.odb
