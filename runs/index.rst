@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow on a committed state of the design.
+Slacks are at SS for setup and at FF for hold, with 5% OCV and the
+specification's uncertainty, and ideal clocks before the clock tree.
+Overflow is global-route overflow, and DRC counts the router's markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - depth 16
+     - tile
+     - placement
+     - +20 ps
+     - 0
+     - +1.7 ps
+     - not run
+     - not run
+     - 4,002 um2 of cells, 26,677 instances
+     - ``tile_first_placement``
+   * - depth 15
+     - tile
+     - placement
+     - +69 ps
+     - 0
+     - +1.8 ps
+     - not run
+     - not run
+     - 3,899 um2 of cells, 25,698 instances
+     - ``tile_first_placement``
