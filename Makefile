@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place check check-cases cts route finish clean reset-xcheck ci
+.PHONY: synth floorplan place check check-cases cts route finish clean reset-xcheck ci cluster-study
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(SYNTH_INPUTS),,$(YOSYS) -c flow/synth.tcl)
@@ -96,6 +96,19 @@ cts route finish:
 
 clean:
 	rm -rf $(BUILD)
+
+# early studies of the cluster floorplan: global route of the spine and static IR of
+# the grid under a uniform power-virus load, on an abstract of the placed tile
+cluster-study:
+	$(MAKE) place LEVEL=tre_tile THREADS=$(THREADS)
+	$(MAKE) synth LEVEL=tre_cluster THREADS=$(THREADS)
+	TILE_LEF=build/tre_cluster/tre_tile_placed.lef $(OPENROAD) -no_init -no_splash -exit flow/tre_cluster/tile_abstract.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=tre_cluster TOP=tre_cluster BUILD_DIR=build/tre_cluster \
+	  TILE_LEF=build/tre_cluster/tre_tile_placed.lef \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 4 flow/tre_cluster/route_early.tcl > build/tre_cluster/route_early.log 2>&1
+	LEVEL=tre_cluster TOP=tre_cluster BUILD_DIR=build/tre_cluster TILE_LEF=build/tre_cluster/tre_tile_placed.lef \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/tre_cluster/ir_early.tcl > build/tre_cluster/ir_early.log 2>&1
+	cat build/tre_cluster/ir/ir_early.rpt
 
 # four-state simulation: no control output unknown after reset
 reset-xcheck:

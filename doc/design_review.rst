@@ -76,20 +76,23 @@ First review
        cluster, and every clock-tree cell over 1.6%.
      - Wide M8 and M9 straps under every bump row and column, sized by an early IR
        run; shares set per level.
-     - early IR run of the cluster grid; per-instance IR table
+     - early IR run (``cluster_floorplan``): worst tile pin 0.76%; per-instance
+       IR table not written yet
    * - R9
      - high
      - Only M7 is free over the tiles, so every west-to-east net runs in the
        spine, and a 7 um spine overflows.
      - Spine sized from its cut count, about 20 um.
-     - global route of the cluster floorplan
+     - global route of the cluster floorplan (``cluster_floorplan``): no
+       overflow, busiest spine cut at 64% of the M4 tracks
    * - R10
      - medium
      - A cluster about 117 um tall gets two bump rows, and the north edge of the
        top-row tiles lies 42 um from the nearest feed.
      - Cluster at least 135 um tall; M7 pitch set by the longest run; M7 crosses
        every tile M6 strap within 10 um.
-     - early IR run; per-instance IR table
+     - early IR run (``cluster_floorplan``): three bump rows and eleven columns
+       land; per-instance IR table not written yet
    * - R11
      - medium
      - A top tree that ends at the tile clock pins leaves tile flops 150 ps or
@@ -103,7 +106,8 @@ First review
        tile at 59% and moves the cluster outline after placement.
      - Floorplan sized for 26,000 instances, outline derived again once the depth
        is set.
-     - floorplan target check at placement
+     - floorplan target check at placement (``tile_first_placement``: 51.9% at
+       floorplan, 2:1)
 
 Watch items: the decode-stage issue decision with the queue bypass (about 830 ps
 estimated, growing with the depth) and the execute loop (650 to 700 ps) are read
@@ -145,7 +149,8 @@ Second review
        inside the tile cannot hold while the tile passes its 1.0% bar.
      - Every tile cell, clock-tree cells included, gets the tile share, and the
        split is rebalanced to 0.9% for the cluster grid and 0.7% for the tile.
-     - early IR run; per-instance IR table with its clock-tree column
+     - early IR run (``cluster_floorplan``): cluster grid 0.76% against 0.9%;
+       per-instance IR table not written yet
    * - S4
      - high
      - With one transpose array and an issue rule on registered state, the load of

@@ -305,10 +305,41 @@ The spine's horizontal tracks are on M4 (48 nm pitch) and M6 (64 nm pitch), abou
 36 tracks per um of height.
 A 20 um spine gives about 730 tracks, so the 250 nets take about a third and leave
 the rest for the top's local wiring.
-The cluster is then 2 x 58.5 + 20 = 137 um tall, at least 135 um, so three bump
-rows land on it.
+The spine is 77 rows, 20.79 um, tall.
+Standard-cell rows exist only in the spine and the west block, because a cell
+placed in a channel or beside a tile pulls its nets west to east over the tiles,
+where only M7 is free.
+A 2.16 um routing strip runs along the south edge under the bottom-row tiles, so
+that each south pin can step to a free M7 column.
 The west block holds the AHB-Lite slave, the synchronizers and the scan ports at
 the west end of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - value
+     - derived from
+   * - tile
+     - 123.12 x 61.56 um
+     - the placed tile at ``WINDOW_DEPTH`` 15
+   * - spine
+     - 20.79 um
+     - 250 crossing nets on a third of the M4 and M6 tracks
+   * - channels
+     - 8.21 um
+     - M7 straps and repeaters, within 12 um
+   * - west block
+     - 15.7 um wide
+     - at least 12 um, widened until an eleventh bump column lands (see power)
+   * - cluster
+     - 533.36 x 146.88 um
+     - 2 x 61.56 + 20.79 + 2.16 + rounding; at least 135 um, so three bump rows
+       land
+
+The east edge must lie within 25 um of the last bump column that lands, as the
+west edge does, so the west block absorbs the difference whenever the tile
+outline moves.
 
 The south edge holds the instruction, capture and result pins on M7 in the
 trace-store partition's bank order (see the interface specification), and their
@@ -323,6 +354,27 @@ Bump (*i*, *j*) sits at (25 + 50 *i*, 25 + 50 *j*) um from the die origin and is
 VDD where *i* + *j* is even.
 A VDD and a VSS strap run on M8 under every bump row and on M9 under every bump
 column, with more straps between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - strap width
+     - gap in a VDD and VSS pair
+     - pair pitch
+   * - M7
+     - 0.544 um
+     - 0.192 um
+     - 3.125 um, so each tile M6 strap meets its net every 3.125 um
+   * - M8, M9
+     - 2.0 um
+     - 1.0 um
+     - 6.25 um, a pair centred on each bump row and column, three pairs under
+       every 16 um pad
+
+M8 and M9 carry nearly all of the cluster's drop, so their pitch matters most:
+at 12.5 um the worst tile pin dropped 25.6 mV, at 6.25 um 9.9 mV, and the denser
+M7 brought it to 8.4 mV on the first outline (run record ``cluster_floorplan``).
 M7 straps reach down to the tile supply pins, which are the tile's M6 straps, and
 to the spine's own grid.
 Each tile has M1 and M2 rails and M5 and M6 straps.
@@ -360,7 +412,14 @@ Each level's sign-off bar is the specification's limit for that level.
 The per-instance IR table adds each tile instance's worst pin drop to the tile's
 own drop, for the power-virus and the sustained workloads, and holds every cell
 to 2.4% and every clock-tree cell to 1.6%.
-The split is confirmed by the early IR run of the cluster grid.
+The early IR run of the cluster grid confirmed the split.
+At an estimated 28 mW for each tile and 14 mW for the top, spread evenly, the worst
+tile pin dropped 5.32 mV (0.76%) and the worst spine cell 3.40 mV (0.49%), within
+the 0.9% share up to about 33 mW a tile (run record ``cluster_floorplan``).
+The split holds only while eleven bump columns land; with ten, the east tiles
+reached 1.55%.
+The tile power is an estimate until the power-virus run on the final netlist
+replaces it.
 
 Scan
 ----

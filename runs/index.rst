@@ -39,3 +39,13 @@ Overflow is global-route overflow, and DRC counts the router's markers.
      - not run
      - 3,899 um2 of cells, 25,698 instances
      - ``tile_first_placement``
+   * - floorplan study
+     - cluster
+     - global route of the top with tile abstracts
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 533.36 x 146.88 um, 10,601 cells of the top synthesized
+     - ``cluster_floorplan``

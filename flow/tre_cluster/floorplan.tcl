@@ -13,7 +13,7 @@ proc snap_up {value step} {
   return [expr {(($value + $step - 1) / $step) * $step}]
 }
 
-# tiles, the block instances of the netlist
+# tiles, the block instances of the netlist, sized by their abstract
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -21,17 +21,16 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $tiles] != 8} {
-  error "expected 8 tile instances, found [llength $tiles]"
+  utl::error FLW 60 "expected 8 tile instances, found [llength $tiles]"
 }
 set tile_master [[lindex $tiles 0] getMaster]
 set tile_width [$tile_master getWidth]
 set tile_height [$tile_master getHeight]
 
 # placement grids
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $kit_site]
-  if {$site ne "NULL"} {
-    break
+foreach library [[ord::get_db] getLibs] {
+  if {[$library findSite $kit_site] ne "NULL"} {
+    set site [$library findSite $kit_site]
   }
 }
 set row_height [$site getHeight]
@@ -44,13 +43,38 @@ set tile_grid [expr {$site_width * 8}]
 # core inset by one row on every side, so that no rail or strap end leaves the die
 set margin $row_height
 
+# bump (i, j) sits at (25 + 50i, 25 + 50j) um from the die origin, under a 16 um pad
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_pad 16.0
+
 # columns: west block, then four tiles with 8 um channels
 set west_width [microns 12.0]
 set channel [microns 8.0]
-set first_column [snap_up [expr {$margin + $west_width}] $tile_grid]
 set column_pitch [snap_up [expr {$tile_width + $channel}] $tile_grid]
-set core_width [snap_up [expr {$first_column - $margin + 3 * $column_pitch + $tile_width}] $site_width]
-set die_width [expr {$core_width + 2 * $margin}]
+proc cluster_width {west_width} {
+  global margin tile_grid column_pitch tile_width site_width first_column
+  set first_column [snap_up [expr {$margin + $west_width}] $tile_grid]
+  set core_width [snap_up [expr {$first_column - $margin + 3 * $column_pitch + $tile_width}] $site_width]
+  return [expr {$core_width + 2 * $margin}]
+}
+set die_width [cluster_width $west_width]
+
+# the east edge stays within 25 um of a bump column whose pad lands, as the west edge
+# does; further east the early IR run put the east tiles' far corners over the cluster
+# share. The west block takes the width that lands the next column.
+proc landed_column {width} {
+  global bump_offset bump_pitch bump_pad dbu
+  return [expr {floor(($width / double($dbu) - $bump_offset - $bump_pad / 2) / $bump_pitch)}]
+}
+set overhang [expr {$die_width - [microns [expr {$bump_offset + [landed_column $die_width] * $bump_pitch}]]}]
+if {$overhang > [microns $bump_offset]} {
+  set pad_east [microns [expr {$bump_offset + ([landed_column $die_width] + 1) * $bump_pitch + $bump_pad / 2}]]
+  while {$pad_east > $die_width} {
+    set west_width [expr {$west_width + $pad_east - $die_width}]
+    set die_width [cluster_width $west_width]
+  }
+}
 
 # spine: about 250 nets cross it west to east (160 instruction bits, the jogs from the
 # south segments, status, credit and scan), on a third of its M4 and M6 tracks
@@ -64,34 +88,33 @@ foreach layer {M4 M6} {
 set spine_height [snap_up [microns [expr {$spine_nets / ($track_share * $tracks_per_micron)}]] $row_height]
 
 # rows: a routing channel along the south edge, bottom tiles, spine, top tiles. The
-# channel lets a south pin that lies under a strap or a busy M7 column step west or
-# east to a free one; over the tiles only M7 is free.
+# channel lets a south pin step west or east to a free M7 column; over the tiles only
+# M7 is free. The spine starts a row above the bottom tiles, since the detailed placer
+# rejects an MX block that abuts a row.
 set south_channel [expr {8 * $row_height}]
 set bottom_row [expr {$margin + $south_channel}]
-set spine_bottom [expr {$bottom_row + [snap_up $tile_height $row_height]}]
+set spine_bottom [expr {$bottom_row + [snap_up $tile_height $row_height] + $row_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
 set core_height [snap_up [expr {$spine_top - $margin + $tile_height}] $row_height]
 set die_height [expr {$core_height + 2 * $margin}]
 
-# three bump rows must land: the third row's pad reaches 133 um
+# three bump rows must land on the cluster
 if {$die_height < [microns 135.0]} {
-  error "cluster is [expr {$die_height / double($dbu)}] um tall, below 135 um"
+  utl::error FLW 61 "cluster is [expr {$die_height / double($dbu)}] um tall, below 135 um"
 }
 
 proc box_microns {low_x low_y high_x high_y} {
-  return [list [expr {$low_x / double($::dbu)}] [expr {$low_y / double($::dbu)}] \
-    [expr {$high_x / double($::dbu)}] [expr {$high_y / double($::dbu)}]]
+  return [lmap value [list $low_x $low_y $high_x $high_y] { expr {$value / double($::dbu)} }]
 }
-initialize_floorplan \
+initialize_floorplan -site $kit_site \
   -die_area [box_microns 0 0 $die_width $die_height] \
-  -core_area [box_microns $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
-  -site $kit_site
+  -core_area [box_microns $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
 # tile k: column k/2, bottom row (MX, pins up) for even k, top row (R0, pins down) for odd k
 foreach tile $tiles {
   if {![regexp {\[([0-9]+)} [$tile getName] -> index]} {
-    error "no tile index in [$tile getName]"
+    utl::error FLW 62 "no tile index in [$tile getName]"
   }
   set x [expr {$first_column + ($index / 2) * $column_pitch}]
   if {$index % 2 == 0} {
@@ -106,7 +129,7 @@ foreach tile $tiles {
 
 # rows in the spine only, the west block being its west end. The channels and the
 # column west of the tiles carry north-south routing: a cell there would pull its nets
-# west to east over a tile, where only M7 is free.
+# west to east over a tile.
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
@@ -123,11 +146,9 @@ tapcell \
   -halo_width_x 0 \
   -halo_width_y 0.54
 
-puts [format "cluster %.3f x %.3f um, tile %.3f x %.3f um, channel %.3f um, west block %.3f um, spine %.3f um (%.3f to %.3f)" \
-  [expr {$die_width / double($dbu)}] [expr {$die_height / double($dbu)}] \
-  [expr {$tile_width / double($dbu)}] [expr {$tile_height / double($dbu)}] \
-  [expr {($column_pitch - $tile_width) / double($dbu)}] [expr {($first_column - $margin) / double($dbu)}] \
-  [expr {$spine_height / double($dbu)}] [expr {$spine_bottom / double($dbu)}] [expr {$spine_top / double($dbu)}]]
+utl::info FLW 63 [format "cluster %.3f x %.3f um, tile %.3f x %.3f um, channels %.3f um, west block %.3f um, spine %.3f um from %.3f um" \
+  {*}[lmap value [list $die_width $die_height $tile_width $tile_height [expr {$column_pitch - $tile_width}] \
+    [expr {$first_column - $margin}] $spine_height $spine_bottom] { expr {$value / double($dbu)} }]]
 
 source flow/tre_cluster/pdn.tcl
 source flow/tre_cluster/pins.tcl

@@ -1,19 +1,12 @@
-source flow/lib/kit.tcl
+source flow/lib/openroad.tcl
 source flow/lib/scan.tcl
-set build_dir $::env(BUILD_DIR)
+source flow/$level/setup.tcl
 file mkdir $build_dir/ir
 
-# typical corner, as the power check uses
-foreach library [kit_libraries tt {LVT}] {
-  read_liberty $library
-}
-read_lef $kit_tech_lef
-foreach lef [kit_cell_lefs {LVT}] {
-  read_lef $lef
-}
+read_kit_views
 read_lef $::env(TILE_LEF)
-read_verilog $::env(NETLIST)
-link_design tre_cluster
+read_verilog $build_dir/1_synth.v
+link_design $top
 
 # the kit has no resistance for M8 and M9; this is the value that the sign-off IR
 # check takes for both
@@ -21,7 +14,7 @@ source $kit_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
-source flow/tre_cluster/floorplan.tcl
+source flow/$level/floorplan.tcl
 
 # power-virus estimate at 0.7 V and 1 GHz: 28 mW in each tile (25 mW from a trial
 # synthesis of the tile with every net toggling at 0.5 a cycle and 1 fF of wire a net,
@@ -121,13 +114,14 @@ foreach inst $row_cells {
 
 # bumps: a 16 um pad over the M9 straps of its net, fed at every grid node under it
 set die_box [$block getDieArea]
-set die_width [expr {[$die_box dx] / double($dbu)}]
-set die_height [expr {[$die_box dy] / double($dbu)}]
+set width_um [expr {[$die_box dx] / double($dbu)}]
+set height_um [expr {[$die_box dy] / double($dbu)}]
 set bumps [dict create VDD {} VSS {}]
-for {set i 0} {25.0 + 50.0 * $i + 8.0 <= $die_width} {incr i} {
-  for {set j 0} {25.0 + 50.0 * $j + 8.0 <= $die_height} {incr j} {
+set reach [expr {$bump_pad / 2}]
+for {set i 0} {$bump_offset + $bump_pitch * $i + $reach <= $width_um} {incr i} {
+  for {set j 0} {$bump_offset + $bump_pitch * $j + $reach <= $height_um} {incr j} {
     set net_name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
-    dict lappend bumps $net_name [list [expr {25.0 + 50.0 * $i}] [expr {25.0 + 50.0 * $j}]]
+    dict lappend bumps $net_name [list [expr {$bump_offset + $bump_pitch * $i}] [expr {$bump_offset + $bump_pitch * $j}]]
   }
 }
 
@@ -144,7 +138,7 @@ foreach net_name {VDD VSS} {
           continue
         }
         set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        if {abs($centre - $bump_x) < 8.0} {
+        if {abs($centre - $bump_x) < $reach} {
           lappend points [format {["M9", %.3f, %.3f]} $centre $bump_y]
         }
       }
@@ -160,7 +154,7 @@ foreach net_name {VDD VSS} {
   set voltage [expr {$net_name eq "VDD" ? $supply : 0.0}]
   set channel [open $build_dir/ir/$net_name.vsrc w]
   foreach bump [dict get $bumps $net_name] {
-    puts $channel [format "%.3f,%.3f,16.0,%.3f" {*}$bump $voltage]
+    puts $channel [format "%.3f,%.3f,%.1f,%.3f" {*}$bump $bump_pad $voltage]
   }
   close $channel
   analyze_power_grid -net $net_name -vsrc $build_dir/ir/$net_name.vsrc \
@@ -186,7 +180,7 @@ foreach net_name {VDD VSS} {
     } elseif {$y * $dbu >= $spine_bottom && $y * $dbu <= $spine_top && $x * $dbu >= $first_column} {
       set group "spine cells"
     } else {
-      set group "west block and channel cells"
+      set group "west block cells"
     }
     if {![dict exists $worst $group] || $drop > [lindex [dict get $worst $group] 0]} {
       dict set worst $group [list $drop $x $y]

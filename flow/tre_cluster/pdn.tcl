@@ -4,12 +4,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# bump (i, j) sits at (25 + 50i, 25 + 50j) um; VDD where i + j is even
-set bump_pitch 50.0
-set bump_offset 25.0
-
-# a VDD and a VSS strap side by side, the pair centred on a bump row or column; the
-# offset is that of the first strap's centre line from the core origin
+# a VDD and a VSS strap side by side, the pair centred on a row or column of the
+# floorplan's bump array (VDD where i + j is even); the offset is that of the first
+# strap's centre line from the core origin, which is inset equally in x and y
 set core [[ord::get_db_block] getCoreArea]
 set core_origin [expr {[$core xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 proc pair_offset {width spacing pitch} {
@@ -19,15 +16,15 @@ proc pair_offset {width spacing pitch} {
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
-# spine, west block and channels: rails, M5 and M6 straps as in the tile
+# rails in the spine, M5 and M6 straps outside the tiles, as in the tile
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 crosses every tile M6 strap and every spine M6 strap, sixteen pairs between two
-# bump columns; the early IR run found the far corners of the east tiles 1.5 mV better
-# than with eight
+# bump columns; with eight the far corners of the east tiles fall short in the early
+# IR run
 set m7_width 0.544
 set m7_spacing 0.192
 set m7_pitch [expr {$bump_pitch / 16}]
@@ -35,8 +32,8 @@ add_pdn_stripe -grid top -layer M7 -starts_with POWER -width $m7_width -spacing 
   -offset [pair_offset $m7_width $m7_spacing $m7_pitch]
 
 # M8 and M9 carry only power, at their widest: a pair under every bump row and column
-# and seven more between. At this pitch three pairs of each layer lie under a 16 um pad,
-# which took the early IR run's worst drop from 25.6 to 9.9 mV against one pair.
+# and seven more between. At this pitch three pairs of each layer lie under a 16 um pad;
+# with one pair the drop next to each bump alone exceeds the cluster's share.
 set m8_width 2.0
 set m8_spacing 1.0
 set m8_pitch [expr {$bump_pitch / 8}]

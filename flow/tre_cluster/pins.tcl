@@ -46,43 +46,37 @@ proc free_tracks {layer_name axis clearance} {
   return [lsort -integer $free]
 }
 
-# each pin on the first free track at or past its planned position, in order, and
-# some tracks from the pin before it; the tracks taken leave the list
-proc place_in_order {names positions tracks_name layer side depth separation} {
+# pins in order on free tracks spread evenly from low to high; the tracks taken leave
+# the list
+proc place_evenly {names low high tracks_name layer side depth} {
   upvar $tracks_name tracks
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set layer_object [[ord::get_db_tech] findLayer $layer]
-  set width [expr {[$layer_object getWidth] / double($dbu)}]
-  set separation [expr {$separation * [$layer_object getPitch]}]
+  set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
+  set window {}
+  foreach track $tracks {
+    if {$track >= $low && $track <= $high} {
+      lappend window $track
+    }
+  }
+  set count [llength $names]
+  if {[llength $window] < $count} {
+    utl::error FLW 64 "[llength $window] free $layer tracks for $count pins from [lindex $names 0]"
+  }
+  set step [expr {$count > 1 ? ([llength $window] - 1) / double($count - 1) : 0}]
   set index 0
-  set last -1000000
-  foreach name $names position $positions {
-    set position [expr {max($position, $last + $separation)}]
-    while {$index < [llength $tracks] && [lindex $tracks $index] < $position} {
-      incr index
-    }
-    if {$index == [llength $tracks]} {
-      error "no free $layer track left for $name"
-    }
-    set last [lindex $tracks $index]
-    set track [expr {$last / double($dbu)}]
-    set tracks [lreplace $tracks $index $index]
+  foreach name $names {
+    set track [lindex $window [expr {round($index * $step)}]]
+    set tracks [lsearch -all -inline -not -exact $tracks $track]
+    set location [expr {$track / double($dbu)}]
     if {$side eq "south"} {
-      place_pin -pin_name $name -layer $layer -location [list $track [expr {$depth / 2.0}]] \
+      place_pin -pin_name $name -layer $layer -location [list $location [expr {$depth / 2.0}]] \
         -pin_size [list $width $depth] -placed_status
     } else {
-      place_pin -pin_name $name -layer $layer -location [list [expr {$depth / 2.0}] $track] \
+      place_pin -pin_name $name -layer $layer -location [list [expr {$depth / 2.0}] $location] \
         -pin_size [list $depth $width] -placed_status
     }
+    incr index
   }
-}
-
-proc port_bits {name width} {
-  set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
 }
 
 proc bit_range {name low count} {
@@ -112,11 +106,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # south edge: eight equal segments, bank 0 at the west, on M7 over the bottom tiles.
-# The pins keep 0.6 um, about one routing cell, from the M7 straps: the global router
-# counts a cell that a strap half covers as full, and a pin there has to leave its
-# column west to east over the tile.
+# The pins keep 0.3 um from the M7 straps, so that the global router sees M7 capacity
+# in most pins' own cells; the routing channel under the tiles takes the rest.
 set pin_depth 0.5
-set south_tracks [free_tracks M7 x 0.6]
+set south_tracks [free_tracks M7 x 0.3]
 set segment [expr {[$die dx] / 8.0}]
 set segment_gap [expr {2.0 * $dbu}]
 for {set bank 0} {$bank < 8} {incr bank} {
@@ -124,23 +117,14 @@ for {set bank 0} {$bank < 8} {incr bank} {
     [bit_range instr_data [expr {20 * $bank}] 20] \
     [bit_range cap_data [expr {32 * $bank}] 32] "cap_valid\[$bank\]" "cap_ready\[$bank\]" \
     [bit_range res_data [expr {32 * $bank}] 32] "res_valid\[$bank\]" "res_ready\[$bank\]"]
-  set low [expr {$bank * $segment + $segment_gap}]
-  set step [expr {($segment - 2 * $segment_gap) / ([llength $names] - 1)}]
-  set positions {}
-  for {set index 0} {$index < [llength $names]} {incr index} {
-    lappend positions [expr {round($low + $index * $step)}]
-  }
-  place_in_order $names $positions south_tracks M7 south $pin_depth 2
+  place_evenly $names [expr {$bank * $segment + $segment_gap}] [expr {($bank + 1) * $segment - $segment_gap}] \
+    south_tracks M7 south $pin_depth
 }
 
 # instruction handshake, clock and reset between segments 3 and 4
-set centre_names {instr_valid instr_ready clk rst_n}
-set centre_step [expr {0.768 * $dbu}]
-set positions {}
-for {set index 0} {$index < 4} {incr index} {
-  lappend positions [expr {round(4 * $segment + ($index - 1.5) * $centre_step)}]
-}
-place_in_order $centre_names $positions south_tracks M7 south $pin_depth 2
+set centre [expr {4 * $segment}]
+place_evenly {instr_valid instr_ready clk rst_n} [expr {$centre - 1.5 * $dbu}] [expr {$centre + 1.5 * $dbu}] \
+  south_tracks M7 south $pin_depth
 
 # west edge: AHB-Lite, hclk, hresetn and scan, north to south on M4, centred on the spine
 set west_order {hclk hresetn hsel haddr htrans hwrite hsize hburst hprot hwdata hready
@@ -148,13 +132,13 @@ set west_order {hclk hresetn hsel haddr htrans hwrite hsize hburst hprot hwdata 
 set west_names {}
 foreach base $west_order {
   if {![dict exists $port_width $base]} {
-    error "no port $base"
+    utl::error FLW 65 "no port $base"
   }
   set width [dict get $port_width $base]
   if {$width == 1 && [$block findBTerm $base] ne "NULL"} {
     lappend west_names $base
   } else {
-    set west_names [concat $west_names [lreverse [port_bits $base $width]]]
+    set west_names [concat $west_names [lreverse [bit_range $base 0 $width]]]
   }
 }
 
@@ -174,13 +158,10 @@ foreach inst [$block getInsts] {
 set spine_centre [expr {($spine_low + $spine_high) / 2}]
 
 set west_step [expr {0.576 * $dbu}]
-set west_top [expr {$spine_centre + ([llength $west_names] - 1) * $west_step / 2}]
-set positions {}
-for {set index [expr {[llength $west_names] - 1}]} {$index >= 0} {incr index -1} {
-  lappend positions [expr {round($west_top - $index * $west_step)}]
-}
+set west_span [expr {([llength $west_names] - 1) * $west_step}]
 set west_tracks [free_tracks M4 y 0.072]
-place_in_order [lreverse $west_names] $positions west_tracks M4 west $pin_depth 3
+place_evenly [lreverse $west_names] [expr {$spine_centre - $west_span / 2}] [expr {$spine_centre + $west_span / 2}] \
+  west_tracks M4 west $pin_depth
 
 # every signal port must now be placed
 foreach bterm [$block getBTerms] {
@@ -189,6 +170,6 @@ foreach bterm [$block getBTerms] {
   }
   set status [[lindex [$bterm getBPins] 0] getPlacementStatus]
   if {$status ni {PLACED FIRM LOCKED}} {
-    error "port [$bterm getName] has no place on the edge"
+    utl::error FLW 66 "port [$bterm getName] has no place on the edge"
   }
 }

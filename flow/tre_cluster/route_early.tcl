@@ -1,44 +1,32 @@
-source flow/lib/kit.tcl
+source flow/lib/openroad.tcl
 source flow/lib/scan.tcl
-set build_dir $::env(BUILD_DIR)
+source flow/$level/setup.tcl
 file mkdir $build_dir/route
 
-read_lef $kit_tech_lef
-foreach lef [kit_cell_lefs {LVT}] {
-  read_lef $lef
-}
+read_kit_views
 read_lef $::env(TILE_LEF)
-read_verilog $::env(NETLIST)
-link_design tre_cluster
+read_verilog $build_dir/1_synth.v
+link_design $top
 
-source flow/tre_cluster/floorplan.tcl
+source flow/$level/floorplan.tcl
 
 # the top's own cells, with the tiles fixed
-global_placement -density 0.6 -pad_left 1 -pad_right 1
+global_placement -density 0.6
 detailed_placement
 check_placement
 
-# where the top's cells went
-set spine_cells 0
-set other_cells 0
+set top_cells 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isCore] || [$master getType] eq "CORE_WELLTAP"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top} {
-    incr spine_cells
-  } else {
-    incr other_cells
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    incr top_cells
   }
 }
-puts "top cells: $spine_cells in the spine, $other_cells in the west block and channels"
+utl::info FLW 70 "$top_cells cells of the top placed in the spine"
 
 # top routes M2 to M7 with the kit's stock adjustment. M8 is in the router's range at
 # no capacity: with M7 as its top layer, the global router takes M7 over a block that
-# obstructs M6 as unreachable and removes it, which leaves the south nets no way across
-# the bottom tiles.
+# obstructs M6 as hard to reach and removes about half of it, which leaves the south
+# nets too few columns across the bottom tiles.
 set_routing_layers -signal M2-M8 -clock M2-M8
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
@@ -49,14 +37,13 @@ global_route -guide_file $build_dir/route/route.guide \
 # west-to-east layer, against the tracks of that layer in the spine
 set horizontal {M2 M4 M6}
 set cuts {}
-for {set x [expr {$first_column + $tile_width / 2}]} {$x < [[$block getDieArea] xMax]} {incr x [microns 10.0]} {
+for {set x $first_column} {$x < [[$block getDieArea] xMax]} {incr x [microns 10.0]} {
   lappend cuts $x
 }
 set guide [open $build_dir/route/route.guide]
 set crossings [dict create]
 while {[gets $guide line] >= 0} {
   if {[llength $line] == 1 && $line ni {( )}} {
-    set net $line
     set counted [dict create]
     continue
   }
@@ -111,3 +98,10 @@ puts $report $line
 close $report
 
 write_db $build_dir/route/route_early.odb
+
+# layout picture: tiles, M7 straps and the top's cells
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.2 {*}$hidden $build_dir/route/cluster_floorplan.png

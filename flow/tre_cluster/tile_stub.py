@@ -123,7 +123,7 @@ def write_lef(path, name, width, height, ports):
                 lines.append(f"        RECT 0.000 {bottom:.3f} {width:.3f} {top:.3f} ;")
         lines += ["    END", f"  END {net}"]
 
-    # the pin layers stay open along the pin edge, M6 between the straps
+    # M3 and M5 stay open along the pin edge, and M6 is obstructed only between the straps
     clear = grid(PIN_DEPTH + OBSTRUCTION_CLEARANCE)
     lines.append("  OBS")
     for layer in ("M1", "M2", "M4"):

@@ -24,11 +24,13 @@ clock trees, routing, GDS, abstracts and the full sign-off run are still to come
 | tile size | about 26,000 instances | 25,698 placed at `WINDOW_DEPTH` 15 | `tile_first_placement`, commit fd07e9a |
 | tile outline | 2:1 at 52% | 123.12 x 61.56 um, 51.9% at floorplan, 53.3% placed | `tile_first_placement`, commit fd07e9a |
 | SLVT share | at most 25% per level | 0% in the tile | `tile_first_placement`, commit fd07e9a |
-| top's own size | about 14,000 instances | see `cluster_floorplan` | `cluster_floorplan` |
+| top's own size | about 14,000 instances | 10,601 cells synthesized, not yet scanned or placed with repair | `cluster_floorplan` |
 | throughput per tile | 4 gates, 1 row, 1 word per cycle | 4, 1, 1 | bench `test=sustained`, commit 4b57d42 |
 | latency, tile port to tile port | at most 5 cycles | 4 | bench `test=sustained`, commit 4b57d42 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, commit 4b57d42 |
-| static IR drop | 2.4% per cell, 1.6% at clock-tree cells, at power-virus power | early grid run only, see `cluster_floorplan` | `cluster_floorplan` |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, commit 4b57d42 |
+| static IR drop | 2.4% per cell, 1.6% at clock-tree cells, at power-virus power | cluster grid 0.76% at the worst tile pin, estimated uniform load | `cluster_floorplan` |
+| spine routing | no overflow | global route overflow 0, busiest cut 64% of M4 | `cluster_floorplan` |
 | skew | 80 ps in a tile, 100 ps across | not measured, no tree yet | |
 | flat timing, both modes | closed | not run | |
 | scan shift through every chain | passes on the final netlist | chains stitched in the placed tile; not simulated | |
