@@ -180,6 +180,10 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 DETAILED_ROUTE_ITERATIONS ?=
 export DETAILED_ROUTE_ITERATIONS
 ROUTE_PASSES = $(if $(DETAILED_ROUTE_ITERATIONS), passes $(DETAILED_ROUTE_ITERATIONS))
+# ECO_ROUTE_ITERATIONS caps the route ECO's passes alike; it defaults to the same cap
+ECO_ROUTE_ITERATIONS ?= $(DETAILED_ROUTE_ITERATIONS)
+export ECO_ROUTE_ITERATIONS
+ECO_PASSES = $(if $(ECO_ROUTE_ITERATIONS), passes $(ECO_ROUTE_ITERATIONS))
 
 cts: place
 	$(call stage,4_cts,4_cts.odb,$(CTS_INPUTS),3_place,\
@@ -195,14 +199,16 @@ route: grt
 # fill, database, netlist, abstract and parasitics; then GDS, and a timing view of each
 # corner, each in a session of its own
 FINISH_INPUTS = flow/finish.tcl flow/gds.sh flow/views.tcl flow/gds_image.py $(LIBRARY) \
-  flow/$(LEVEL)/setup.tcl sdc/$(LEVEL).func.sdc
-BLOCK_VIEWS = $(if $(filter tre_cluster,$(LEVEL)),$(TILE_VIEWS)/tre_tile)
+  flow/$(LEVEL)/setup.tcl sdc/$(LEVEL).func.sdc $(BLOCK_VIEWS)
+# the tile's abstract and its layout, merged into the cluster's GDS
+TILE_GDS ?= build/tre_tile/6_final.gds
+BLOCK_VIEWS = $(if $(filter tre_cluster,$(LEVEL)),$(TILE_VIEWS)/tre_tile.lef $(TILE_GDS))
 VIEW = LEVEL=$(LEVEL) TOP=$(TOP) BUILD_DIR=$(BUILD) VIEW_DB=$(BUILD)/6_final.odb VIEW_SPEF=$(BUILD)/6_final.spef \
   VIEW_DIR=$(BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl
 
 # repair on extracted wires, and detailed routing of what it changed
 eco: route
-	$(call stage,5_eco,5_eco.odb,$(ECO_INPUTS),5_route,$(OPENROAD_RUN) flow/route_eco.tcl,$(ROUTE_PASSES))
+	$(call stage,5_eco,5_eco.odb,$(ECO_INPUTS),5_route,$(OPENROAD_RUN) flow/route_eco.tcl,$(ECO_PASSES))
 
 finish: eco
 	$(call stage,6_final,6_final.gds,$(FINISH_INPUTS),5_eco,\

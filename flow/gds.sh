@@ -1,10 +1,14 @@
 #!/usr/bin/env bash
 # DEF to GDS in KLayout, with the kit's cells and any hardened blocks merged in
+# usage: gds.sh BUILD TOP [BLOCK_LEF BLOCK_GDS]...
 set -euo pipefail
 build=$1
 top=$2
 shift 2
-blocks=("$@")
+if [ $(($# % 2)) -ne 0 ]; then
+    echo "gds.sh: each hardened block needs its LEF and its GDS" >&2
+    exit 2
+fi
 
 kit=$FLOW_HOME/platforms/asap7
 lefs=("$kit/lef/asap7_tech_1x_201209.lef")
@@ -13,9 +17,13 @@ for vt in L R SL; do
     lefs+=("$kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef")
     gds+=("$kit/gds/asap7sc7p5t_28_${vt}_220121a.gds")
 done
-for block in "${blocks[@]}"; do
-    lefs+=("$block.lef")
-    gds+=("$block.gds")
+while [ $# -gt 0 ]; do
+    for file in "$1" "$2"; do
+        [ -f "$file" ] || { echo "gds.sh: $file is missing" >&2; exit 2; }
+    done
+    lefs+=("$(realpath "$1")")
+    gds+=("$(realpath "$2")")
+    shift 2
 done
 
 # the technology file finds its LEFs relative to the DEF's folder
