@@ -183,7 +183,10 @@ ROUTE_PASSES = $(if $(DETAILED_ROUTE_ITERATIONS), passes $(DETAILED_ROUTE_ITERAT
 # ECO_ROUTE_ITERATIONS caps the route ECO's passes alike; it defaults to the same cap
 ECO_ROUTE_ITERATIONS ?= $(DETAILED_ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS
-ECO_PASSES = $(if $(ECO_ROUTE_ITERATIONS), passes $(ECO_ROUTE_ITERATIONS))
+# ECO_REPAIR=0 leaves the ECO's repair out, for a first layout whose hold misses are listed
+ECO_REPAIR ?= 1
+export ECO_REPAIR
+ECO_PASSES = $(if $(ECO_ROUTE_ITERATIONS), passes $(ECO_ROUTE_ITERATIONS)) repair $(ECO_REPAIR)
 
 cts: place
 	$(call stage,4_cts,4_cts.odb,$(CTS_INPUTS),3_place,\

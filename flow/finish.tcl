@@ -3,10 +3,13 @@ source flow/$level/setup.tcl
 
 read_stage $build_dir/5_eco.odb func 1
 
-# fill, as the platform fills its own blocks
+# fill, as the platform fills its own blocks, in every threshold flavour, since a gap takes
+# the implant of the cells beside it (DPL-0050 otherwise)
 set fill_cells {}
-foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fill_cells ${name}_ASAP7_75t_L
+foreach vt $kit_vt_order {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_[dict get $kit_vt_suffix $vt]
+  }
 }
 filler_placement $fill_cells
 global_connect

@@ -5,11 +5,6 @@ source flow/$level/eco.tcl
 read_stage $build_dir/5_route.odb func 1
 set_dont_use $kit_dont_use_repair
 
-# timing on the extracted wires
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-report_timing_summary 5_route
-report_area 5_route
-
 # repair on the routed database, then route only what changed
 # Every cell that is not new or resized is locked around legalization, so that the
 # router's work elsewhere stands.
@@ -21,79 +16,91 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $eco_max_utilization
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
-
-# the cell that the repair takes for hold buffers
-set eco_hold_buffer BUFx2_ASAP7_75t_R
-# On extracted wires the repair leaves endpoints that it cannot mend (RSZ-0064); each
-# gets a buffer on its own pin, for up to three rounds.
-proc mend_hold {margin rounds} {
-  set count 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                    -slack_max $margin] {
-      set pin [$path pin]
-      if {[$pin is_top_level_port]} continue
-      lappend pins $pin
-    }
-    if {![llength $pins]} break
-    foreach pin [lsort -unique $pins] {
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [[$iterm getInst] getLocation] x y
-      insert_buffer -buffer_cell $::eco_hold_buffer -load_pins [list $pin] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-      incr count
-    }
-  }
-  utl::info FLW 72 "$count hold buffers put on single pins"
-}
-mend_hold $eco_hold_margin 3
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# the wires of every net on a new, resized or moved cell are routed again; the repair
-# itself already leaves the nets that it reconnected without wires
+# ECO_REPAIR=0 leaves the repair out, and the routed database stands as it is; extraction
+# is then left out too, since it drops the router's patches from the database
 set changed 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
-  incr changed
-  if {$changed <= 20} {
-    utl::info FLW 73 "changed: $name [cell_state $inst]"
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
+  # timing on the extracted wires
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  report_timing_summary 5_route
+  report_area 5_route
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $eco_max_utilization
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
+
+  # the cell that the repair takes for hold buffers
+  set eco_hold_buffer BUFx2_ASAP7_75t_R
+  # On extracted wires the repair leaves endpoints that it cannot mend (RSZ-0064); each
+  # gets a buffer on its own pin, for up to three rounds.
+  proc mend_hold {margin rounds} {
+    set count 0
+    for {set round 0} {$round < $rounds} {incr round} {
+      set pins {}
+      foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+        set pin [$path pin]
+        if {[$pin is_top_level_port]} continue
+        lappend pins $pin
+      }
+      if {![llength $pins]} break
+      foreach pin [lsort -unique $pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [[$iterm getInst] getLocation] x y
+        insert_buffer -buffer_cell $::eco_hold_buffer -load_pins [list $pin] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+        incr count
+      }
+    }
+    utl::info FLW 72 "$count hold buffers put on single pins"
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set nets [$net getName] 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  mend_hold $eco_hold_margin 3
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # the wires of every net on a new, resized or moved cell are routed again; the repair
+  # itself already leaves the nets that it reconnected without wires
+  set changed 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+    incr changed
+    if {$changed <= 20} {
+      utl::info FLW 73 "changed: $name [cell_state $inst]"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  utl::info FLW 70 "$changed cells new, resized or moved; [dict size $nets] nets routed again"
+  check_placement -verbose
+  global_connect
+  # The incremental router works on the routed database, whose detailed wires take up
+  # capacity that the global route counted differently; the detailed router settles what is left.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_eco.congestion.rpt
+} else {
+  utl::info FLW 74 "repair left out (ECO_REPAIR=0)"
 }
-utl::info FLW 70 "$changed cells new, resized or moved; [dict size $nets] nets routed again"
-check_placement -verbose
-global_connect
-# The incremental router works on the routed database, whose detailed wires take up
-# capacity that the global route counted differently; the detailed router settles what is left.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_eco.congestion.rpt
 
 set route_passes [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne "" ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
 # With no cell changed, the routed database stands as it is: its markers are the route
