@@ -1,0 +1,21 @@
+name,figure,value
+tre_tile,bench_capture_rows_per_cycle,1
+tre_tile,bench_cycles,4143
+tre_tile,bench_gate_evals_per_cycle,4
+tre_tile,bench_result_latency_cycles,4
+tre_tile,bench_result_words_per_cycle,1
+tre_tile,bench_virus_active_cycles,3506
+tre_tile,bench_virus_from_ns,181.5
+tre_tile,bench_virus_to_ns,3687.5
+tre_tile,cell_area_um2,4282.63
+tre_tile,core_area_um2,7315.08
+tre_tile,die_area_um2,7579.27
+tre_tile,excepted_endpoints,4
+tre_tile,exceptions,4
+tre_tile,hold_slack_ns,0.00558
+tre_tile,period_ns,1
+tre_tile,power_mw,11.4758
+tre_tile,setup_slack_ns,-0.060273
+tre_tile,synth_cells,26668
+tre_tile,timed_endpoints,15582
+tre_tile,wire_length_um,244709
