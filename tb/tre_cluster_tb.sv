@@ -1399,6 +1399,25 @@ module tre_cluster_tb;
     send_and_check_errors(bundles, "reserved bits of slots without valid");
     clear_and_check_errors(32'h4444_4444, "after clearing error 2");
 
+    // operand codes from WINDOW_DEPTH to 23 in a slot without valid are no error
+    bundles.delete();
+    if (window_depth < FIRST_CAPTURE_CODE) begin
+      for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          bit [3:0] valid;
+
+          valid = (pass == 0) ? 4'b0000 : 4'b1111 & ~(4'b0001 << slot);
+          bundle = generator.make_bundle(valid, -1, 1'b0, 1'b0, TABLE_RANDOM, OPERANDS_RECENT);
+          for (int operand = 0; operand < 4; operand++) begin
+            bundle[40 * slot + 16 + 5 * operand +: 5] = 5'($urandom_range(window_depth, FIRST_CAPTURE_CODE - 1));
+          end
+          bundles.push_back(bundle);
+        end
+      end
+      bundles.push_back(generator.make_bundle(4'b0011, 1, 1'b0, 1'b0, TABLE_RANDOM, OPERANDS_RECENT));
+    end
+    send_and_check_errors(bundles, "operand codes from WINDOW_DEPTH to 23 in slots without valid");
+
     // error 3, 31 loads then a correct run
     bundles.delete();
     generator.make_run(bundles, 31, 3, 1'b1);
