@@ -15,6 +15,19 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Verilog keeps instances and nets in one name space, and the cluster's clock buffers
+# carry the names of the nets that they drive
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+    incr renamed
+  }
+}
+utl::info FLW 80 "$renamed instances renamed apart from nets of the same name"
+
 # the database and the DEF come before extraction, which drops the router's patches
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def

@@ -26,10 +26,15 @@ while [ $# -gt 0 ]; do
     shift 2
 done
 
-# the technology file finds its LEFs relative to the DEF's folder
+# KLayout reads every LEF in the DEF's folder, and the technology file finds its LEFs
+# relative to that folder, so the DEF is streamed from a folder of its own
+stream=$build/gds
+rm -rf "$stream"
+mkdir -p "$stream"
+ln -s "$(realpath "$build/6_final.def")" "$stream/6_final.def"
 "${PYTHON_EXE:-python3}" "$FLOW_HOME/util/generate_klayout_tech.py" \
-    --template "$kit/KLayout/asap7.lyt" --output "$build/klayout.lyt" \
-    --lef-files "${lefs[@]}" --reference-dir "$build"
-klayout -zz -rd design_name="$top" -rd in_def="$build/6_final.def" -rd in_files="${gds[*]}" \
-    -rd seal_file="" -rd out_file="$build/6_final.gds" -rd tech_file="$build/klayout.lyt" \
+    --template "$kit/KLayout/asap7.lyt" --output "$stream/klayout.lyt" \
+    --lef-files "${lefs[@]}" --reference-dir "$stream"
+klayout -zz -rd design_name="$top" -rd in_def="$stream/6_final.def" -rd in_files="${gds[*]}" \
+    -rd seal_file="" -rd out_file="$build/6_final.gds" -rd tech_file="$stream/klayout.lyt" \
     -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"

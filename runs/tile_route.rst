@@ -104,13 +104,123 @@ still mostly M2 end-of-line keep-outs (3,015) and shorts (749 on M2, 382 on M3).
 The picture ``tre_tile_route.png`` is this routed database, streamed to GDS; it is
 not a final layout.
 
+Run D: finish and first whole sign-off run
+------------------------------------------
+
+The route ECO (``flow/route_eco.tcl``) first stopped at GRT-0116 in its incremental
+global route.
+Its ``repair_timing -hold`` on the extracted wires had inserted no buffer for 241
+endpoints (RSZ-0064), the worst a scan input at -4.8 ps at FF::
+
+    4     1.89   17.23   30.32  129.18 v transpose.array[82]_reg/QN (SDFHx1_ASAP7_75t_L)
+                 17.23    0.00  129.18 v window.entry[559]_reg/SI (SDFHx1_ASAP7_75t_L)
+                                 -4.78   slack (VIOLATED)
+
+The stage now buffers each pin that the repair leaves (177 buffers in one round,
+worst hold +10.0 ps afterwards on the same database), reroutes the nets of moved
+cells as well as new ones, and lets the incremental global route end with
+congestion.
+Its detailed route, however, took every net of the capped route again and stood at
+1,083,915 markers at 60% of its first pass, so it was stopped.
+The layout was finished as routed (``make finish LEVEL=tre_tile THREADS=8
+DETAILED_ROUTE_ITERATIONS=1 ECO_ROUTE_ITERATIONS=0 ECO_REPAIR=0``, commit 33514bd).
+Fill then stopped at DPL-0050 (no filler for the RVT implant), and takes the
+fillers of every flavour since.
+
+``signoff run signoff/tre_tile.toml --record`` on this layout (commit 90b1e18) is
+OPEN with 21 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - -60.3 ps / +247.2 ps / +303.5 ps
+   * - hold slack, func and shift, SS / TT / FF
+     - +21.3 ps / +10.2 ps / +5.6 ps
+   * - setup slack, shift, SS
+     - +5,651 ps
+   * - register skew, latency
+     - 30.9 ps, 236 ps
+   * - static IR drop
+     - 0.36% (2.49 mV)
+   * - power, power-virus workload
+     - 11.5 mW
+   * - router markers
+     - 10,071
+   * - GDS rule markers judged
+     - 741 in ten rules on M4 to V5
+   * - shorts traced in the GDS
+     - 301, VDD to VSS among them
+   * - pins over the 320 ps slew limit at SS
+     - 5,156
+
+The hold that the flow's extraction read as -4.8 ps is +5.6 ps at sign-off.
+The setup misses (26 endpoints) and the slew misses lie on crossbar nets in the
+block where the router left its shorts.
+The flow's own report after extraction in the finish stage read setup +198.4 ps at
+SS, far from sign-off's, and is not used for any figure.
+The scan shift simulation of the final netlist passes both chains (1,928 and 1,928
+flops, 78 s), and the layout targets check fails the tile at 58.9% utilization.
+
+Run E: core sized for the routed layout, routability-driven placement
+---------------------------------------------------------------------
+
+Nine in ten of run D's markers lay in the crossbar, window and LUT block in the
+centre (x 40 to 120 um, y 30 to 60 um), which the timing-driven placer had packed
+to its density target, and the layout ended at 58.9% utilization against 52%,
+since the tree's hold buffers and repair grew the cells by 13.5% after synthesis.
+The core is now sized for that growth (``floorplan_growth`` 1.135) and the placer
+inflates cells where the router's estimate, with the route stage's layer
+adjustments, congests (``place_routability_driven``).
+The outline became 131.22 x 65.61 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run D
+     - run E
+   * - utilization, placed / after global route
+     - 53.8% / 58.9%
+     - 47.9% / 52.5%
+   * - setup at SS, placed / after the tree / global route
+     - +99.8 / +66.9 / +25.9 ps
+     - +32.9 / +27.3 / +21.3 ps
+   * - hold buffers of the tree
+     - 2,487
+     - 2,678
+   * - M2 use at global route
+     - 60.6%
+     - 60.3%
+   * - detailed-route markers after passes 0 to 5
+     - 25,335, 10,071 (capped)
+     - 18,675, 5,292, 4,739, 163, 13, 0
+   * - detailed-route time
+     - 79 min for two passes
+     - 134 min to no markers
+
+``make finish LEVEL=tre_tile THREADS=7`` (route ECO without repair) and ``signoff
+run signoff/tre_tile.toml --record`` on this layout pass routing, drc and lvs.
+Two checks stay open:
+
+- setup -26.8 ps at SS in func (12 of 7,746 endpoints, window entry to egress
+  result registers), against +21.3 ps at global route
+- 4,656 pins over the 320 ps slew limit at SS (worst 388 ps at crossbar mux
+  inputs), where the repair at global route had found 103 over it on the
+  estimated wires
+
+Hold is +5.1 ps at FF, register skew 31.6 ps, IR drop 0.22% and power 11.5 mW.
+The layout targets check passes at 52.48%.
+The slew gap was not diagnosed further. The worst pins are crossbar mux inputs, as
+in run B, where one window entry net fanned out across the crossbar. Repair with a
+slew margin at placement and global route is the next change, and was not run here.
+
 What was not done
 -----------------
 
-The cause of the M2 end-of-line markers was not found.
-Placement density, the global-route margins and the pin layers have been ruled
-out only as far as the first pass shows; the cell pin access on M1 and M2 of the
-scan flops and the M2 rails' via stacks under the M5 straps are the next places
-to look.
-No run of the router to convergence was made, so there is no routed tile without
-markers, no route ECO, no GDS and no timing views yet.
+The route ECO's repair was not used on either layout: its detailed route rerouted
+every net of the capped route rather than the 464 that the repair touched, and it
+has not been tried on run E's clean route.
+Run E's slew and setup misses were not repaired.
