@@ -24,6 +24,7 @@ SYNTH_INPUTS = $(DESIGN) $(FILES) flow/synth.tcl flow/lib/kit.tcl flow/$(LEVEL)/
 FLOORPLAN_INPUTS = $(MACRO_VIEWS) flow/floorplan.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl \
   $(wildcard flow/$(LEVEL)/floorplan.tcl) sdc/$(LEVEL).func.sdc
 PLACE_INPUTS = $(wildcard flow/$(LEVEL)/place_*.tcl) flow/place.tcl flow/layout_image.py $(LIBRARY) flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/eco.tcl \
+  flow/$(LEVEL)/route.tcl \
   sdc/$(LEVEL).func.sdc
 CTS_INPUTS = $(wildcard flow/$(LEVEL)/cts_*.tcl) flow/cts.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/eco.tcl \
   sdc/$(LEVEL).func.sdc
@@ -180,6 +181,10 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 DETAILED_ROUTE_ITERATIONS ?=
 export DETAILED_ROUTE_ITERATIONS
 ROUTE_PASSES = $(if $(DETAILED_ROUTE_ITERATIONS), passes $(DETAILED_ROUTE_ITERATIONS))
+# ECO_ROUTE_ITERATIONS caps the route ECO's passes alike; it defaults to the same cap
+ECO_ROUTE_ITERATIONS ?= $(DETAILED_ROUTE_ITERATIONS)
+export ECO_ROUTE_ITERATIONS
+ECO_PASSES = $(if $(ECO_ROUTE_ITERATIONS), passes $(ECO_ROUTE_ITERATIONS))
 
 cts: place
 	$(call stage,4_cts,4_cts.odb,$(CTS_INPUTS),3_place,\
@@ -202,7 +207,7 @@ VIEW = LEVEL=$(LEVEL) TOP=$(TOP) BUILD_DIR=$(BUILD) VIEW_DB=$(BUILD)/6_final.odb
 
 # repair on extracted wires, and detailed routing of what it changed
 eco: route
-	$(call stage,5_eco,5_eco.odb,$(ECO_INPUTS),5_route,$(OPENROAD_RUN) flow/route_eco.tcl,$(ROUTE_PASSES))
+	$(call stage,5_eco,5_eco.odb,$(ECO_INPUTS),5_route,$(OPENROAD_RUN) flow/route_eco.tcl,$(ECO_PASSES))
 
 finish: eco
 	$(call stage,6_final,6_final.gds,$(FINISH_INPUTS),5_eco,\

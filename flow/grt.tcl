@@ -7,13 +7,7 @@ read_stage $build_dir/4_cts.odb func 1
 set_dont_use $kit_dont_use_repair
 
 # global route
-if {[llength $route_layer_adjustment] == 1} {
-  set_global_routing_layer_adjustment $level_signal_layers $route_layer_adjustment
-} else {
-  dict for {layer adjustment} $route_layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
+set_route_layer_adjustment
 level_hook grt_pre
 global_route -congestion_iterations 100 -congestion_report_file $reports_dir/5_route.congestion.rpt -verbose
 

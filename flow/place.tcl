@@ -2,6 +2,7 @@ source flow/lib/openroad.tcl
 source flow/lib/scan.tcl
 source flow/$level/setup.tcl
 source flow/$level/eco.tcl
+source flow/$level/route.tcl
 
 read_stage $build_dir/2_floorplan.odb func
 set_dont_use $kit_dont_use_repair
@@ -10,7 +11,14 @@ level_hook place_pre
 
 # global placement, with the floorplan's guides
 remove_buffers
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+# A level that sets place_routability_driven has the placer inflate cells where the global
+# router's estimate, with the level's layer adjustments, congests.
+set placement_modes {-timing_driven}
+if {[info exists place_routability_driven] && $place_routability_driven} {
+  set_route_layer_adjustment
+  lappend placement_modes -routability_driven
+}
+global_placement {*}$placement_modes -density $place_density -keep_resize_below_overflow 0
 remove_guides
 
 # scan chains by location, or by the level's own order

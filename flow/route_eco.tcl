@@ -14,18 +14,49 @@ report_area 5_route
 # Every cell that is not new or resized is locked around legalization, so that the
 # router's work elsewhere stands.
 set block [ord::get_db_block]
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [cell_state $inst]
 }
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $eco_max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
+
+# the cell that the repair takes for hold buffers
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+# On extracted wires the repair leaves endpoints that it cannot mend (RSZ-0064); each
+# gets a buffer on its own pin, for up to three rounds.
+proc mend_hold {margin rounds} {
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      set pin [$path pin]
+      if {[$pin is_top_level_port]} continue
+      lappend pins $pin
+    }
+    if {![llength $pins]} break
+    foreach pin [lsort -unique $pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [[$iterm getInst] getLocation] x y
+      insert_buffer -buffer_cell $::eco_hold_buffer -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+      incr count
+    }
+  }
+  utl::info FLW 72 "$count hold buffers put on single pins"
+}
+mend_hold $eco_hold_margin 3
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -36,28 +67,42 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# the wires of every net on a new or resized cell are routed again
-set rerouted 0
+# the wires of every net on a new, resized or moved cell are routed again; the repair
+# itself already leaves the nets that it reconnected without wires
+set changed 0
+set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+  incr changed
+  if {$changed <= 20} {
+    utl::info FLW 73 "changed: $name [cell_state $inst]"
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] 1
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr rerouted
     }
   }
 }
-utl::info FLW 70 "$rerouted nets routed again after repair"
+utl::info FLW 70 "$changed cells new, resized or moved; [dict size $nets] nets routed again"
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $reports_dir/5_eco.congestion.rpt
+# The incremental router works on the routed database, whose detailed wires take up
+# capacity that the global route counted differently; the detailed router settles what is left.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_eco.congestion.rpt
 
-set route_passes [expr {[info exists ::env(DETAILED_ROUTE_ITERATIONS)] && $::env(DETAILED_ROUTE_ITERATIONS) ne "" ? $::env(DETAILED_ROUTE_ITERATIONS) : 64}]
-detailed_route -output_drc $reports_dir/5_eco.drc.rpt -droute_end_iter $route_passes -verbose 1
+set route_passes [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne "" ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
+# With no cell changed, the routed database stands as it is: its markers are the route
+# stage's, and are reported there.
+if {$changed > 0} {
+  detailed_route -output_drc $reports_dir/5_eco.drc.rpt -droute_end_iter $route_passes -verbose 1
+} else {
+  utl::info FLW 71 "no cell changed; detailed routing skipped"
+}
 check_antennas -report_file $reports_dir/5_eco.antenna.rpt
 
 write_db $build_dir/5_eco.odb

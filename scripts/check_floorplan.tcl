@@ -24,6 +24,9 @@ proc problem {text} {
 if {$floorplan_utilization != $target_utilization / 100} {
   problem "settings: floorplan_utilization is $floorplan_utilization"
 }
+if {$floorplan_growth < 1.0 || $floorplan_growth > 1.2} {
+  problem "settings: floorplan_growth is $floorplan_growth"
+}
 if {$floorplan_aspect != $target_aspect} {
   problem "settings: floorplan_aspect is $floorplan_aspect"
 }
@@ -62,6 +65,8 @@ if {abs($aspect - $target_aspect) > $aspect_tolerance * $target_aspect} {
 }
 
 # utilization, taps included
+# The placed design may sit below the target by the growth that the flow plans between
+# placement and the routed layout, where scripts/layout_targets.tcl holds it to 52%.
 set core [$block getCoreArea]
 set area 0.0
 foreach inst [$block getInsts] {
@@ -69,7 +74,8 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [$master getWidth] * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+if {$utilization > $target_utilization + $utilization_tolerance
+    || $utilization < $target_utilization / $floorplan_growth - $utilization_tolerance} {
   problem [format "utilization: %.2f%%" $utilization]
 }
 

@@ -64,6 +64,19 @@ proc set_kit_parasitics {} {
   set_routing_layers -signal $level_signal_layers -clock $level_clock_layers
 }
 
+# the global router's capacity kept back on each signal layer, from the level's route
+# settings: one value for every signal layer, or a dict by layer
+proc set_route_layer_adjustment {} {
+  global route_layer_adjustment level_signal_layers
+  if {[llength $route_layer_adjustment] == 1} {
+    set_global_routing_layer_adjustment $level_signal_layers $route_layer_adjustment
+  } else {
+    dict for {layer adjustment} $route_layer_adjustment {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+}
+
 # worst slack and total negative slack at one corner, in ps
 proc corner_slack {corner min_max} {
   set scene [sta::find_scene $corner]

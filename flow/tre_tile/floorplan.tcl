@@ -2,7 +2,8 @@
 swap_scan_flops scan_en
 
 # outline
-# The core is sized from the cell area with the scan flops in, at the planned utilization.
+# The core is sized from the cell area with the scan flops in and the growth that the
+# flow adds after synthesis, at the planned utilization.
 # It starts four rows above the south edge, so that no cell or strap sits under the pins,
 # and two rows inside the other edges, so that no rail reaches the edge and becomes a pin.
 set block [ord::get_db_block]
@@ -15,7 +16,7 @@ set row_height [expr {[$site getHeight] / double([$block getDbUnitsPerMicron])}]
 set pin_margin [expr {4 * $row_height}]
 set edge_margin [expr {2 * $row_height}]
 set synthesized_area [cell_area [$block getInsts]]
-set core_area [expr {$synthesized_area / $floorplan_utilization}]
+set core_area [expr {$synthesized_area * $floorplan_growth / $floorplan_utilization}]
 set height [expr {floor(sqrt($core_area / $floorplan_aspect) / $row_height) * $row_height}]
 while {($floorplan_aspect * $height - 2 * $edge_margin) * ($height - $pin_margin - $edge_margin) < $core_area} {
   set height [expr {$height + $row_height}]

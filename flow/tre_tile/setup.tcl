@@ -1,5 +1,10 @@
 # floorplan
 set floorplan_utilization 0.52
+# The core is sized for the routed layout: the clock tree, hold buffers and repair added
+# 13.5% to the synthesized cell area in the run that first routed the tile (3,797 um2 after
+# synthesis, 4,308.6 um2 after global route), so the placed design sits near 46% and the
+# routed one near 52%.
+set floorplan_growth 1.135
 set floorplan_aspect 2.0
 set floorplan_pin_depth 0.6
 set floorplan_pin_layers {M5 M3}
@@ -24,4 +29,8 @@ set level_clock_layers M4-M6
 
 # placement
 set place_density 0.56
+# The first routed tile kept 10,071 detailed-route markers after two passes, 90% of them in
+# the crossbar and window block at the centre (x 40 to 120 um, y 30 to 60 um), which the
+# timing-driven placer had packed to the density target.
+set place_routability_driven 1
 set place_scan_chains 2
