@@ -184,7 +184,13 @@ ROUTE_PASSES = $(if $(DETAILED_ROUTE_ITERATIONS), passes $(DETAILED_ROUTE_ITERAT
 # ECO_ROUTE_ITERATIONS caps the route ECO's passes alike; it defaults to the same cap
 ECO_ROUTE_ITERATIONS ?= $(DETAILED_ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS
-ECO_PASSES = $(if $(ECO_ROUTE_ITERATIONS), passes $(ECO_ROUTE_ITERATIONS))
+# ECO_REPAIR=1 repairs on the extracted routed database and routes what changed. Its
+# detailed route, run on the tile's capped route with 10,071 markers, reached 1,083,915
+# markers within its first pass, so it is off until it is shown on a clean route; the
+# layout then stands as routed, and sign-off judges its hold.
+ECO_REPAIR ?= 0
+export ECO_REPAIR
+ECO_PASSES = $(if $(ECO_ROUTE_ITERATIONS), passes $(ECO_ROUTE_ITERATIONS)) repair $(ECO_REPAIR)
 
 cts: place
 	$(call stage,4_cts,4_cts.odb,$(CTS_INPUTS),3_place,\
@@ -200,8 +206,10 @@ route: grt
 # fill, database, netlist, abstract and parasitics; then GDS, and a timing view of each
 # corner, each in a session of its own
 FINISH_INPUTS = flow/finish.tcl flow/gds.sh flow/views.tcl flow/gds_image.py $(LIBRARY) \
-  flow/$(LEVEL)/setup.tcl sdc/$(LEVEL).func.sdc
-BLOCK_VIEWS = $(if $(filter tre_cluster,$(LEVEL)),$(TILE_VIEWS)/tre_tile)
+  flow/$(LEVEL)/setup.tcl sdc/$(LEVEL).func.sdc $(BLOCK_VIEWS)
+# the tile's abstract and its layout, merged into the cluster's GDS
+TILE_GDS ?= build/tre_tile/6_final.gds
+BLOCK_VIEWS = $(if $(filter tre_cluster,$(LEVEL)),$(TILE_VIEWS)/tre_tile.lef $(TILE_GDS))
 VIEW = LEVEL=$(LEVEL) TOP=$(TOP) BUILD_DIR=$(BUILD) VIEW_DB=$(BUILD)/6_final.odb VIEW_SPEF=$(BUILD)/6_final.spef \
   VIEW_DIR=$(BUILD) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl
 
