@@ -7,15 +7,15 @@ tre_tile,bench_result_words_per_cycle,1
 tre_tile,bench_virus_active_cycles,3506
 tre_tile,bench_virus_from_ns,181.5
 tre_tile,bench_virus_to_ns,3687.5
-tre_tile,cell_area_um2,4282.63
-tre_tile,core_area_um2,7315.08
-tre_tile,die_area_um2,7579.27
+tre_tile,cell_area_um2,4338.86
+tre_tile,core_area_um2,8327.66
+tre_tile,die_area_um2,8609.34
 tre_tile,excepted_endpoints,4
 tre_tile,exceptions,4
-tre_tile,hold_slack_ns,0.00558
+tre_tile,hold_slack_ns,0.005085
 tre_tile,period_ns,1
-tre_tile,power_mw,11.4758
-tre_tile,setup_slack_ns,-0.060273
+tre_tile,power_mw,11.5167
+tre_tile,setup_slack_ns,-0.026783
 tre_tile,synth_cells,26668
 tre_tile,timed_endpoints,15582
-tre_tile,wire_length_um,244709
+tre_tile,wire_length_um,250535
