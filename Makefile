@@ -24,6 +24,7 @@ SYNTH_INPUTS = $(DESIGN) $(FILES) flow/synth.tcl flow/lib/kit.tcl flow/$(LEVEL)/
 FLOORPLAN_INPUTS = $(MACRO_VIEWS) flow/floorplan.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl \
   $(wildcard flow/$(LEVEL)/floorplan.tcl) sdc/$(LEVEL).func.sdc
 PLACE_INPUTS = $(wildcard flow/$(LEVEL)/place_*.tcl) flow/place.tcl flow/layout_image.py $(LIBRARY) flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/eco.tcl \
+  flow/$(LEVEL)/route.tcl \
   sdc/$(LEVEL).func.sdc
 CTS_INPUTS = $(wildcard flow/$(LEVEL)/cts_*.tcl) flow/cts.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/eco.tcl \
   sdc/$(LEVEL).func.sdc
