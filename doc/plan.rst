@@ -274,10 +274,12 @@ Tile
 
 The tile is a 2:1 rectangle with its long edge horizontal, at 52% utilization,
 which is set low because the crossbar is bound by wiring.
-Its outline follows from the synthesized cell area with scan flops: the core area
-is the cell area divided by 0.52, its width is the square root of twice that area
-and its height half the width.
-At 26,000 instances of about 0.137 um2 each this gives about 117 by 58.5 um.
+Its outline follows from the synthesized cell area with scan flops and the growth
+that the flow adds after synthesis (the clock tree, hold buffers and repair, 13.5%
+in the first routed tile): the core area is that area divided by 0.52, its width is
+the square root of twice that area and its height half the width.
+At ``WINDOW_DEPTH`` 15 this gives 131.22 by 65.61 um, and the routed tile ends at
+52.48% (run record ``tile_route``, run E).
 All pins sit on the south edge, which faces the spine, on M5 and M3.
 From west to east they run as capture, instruction, clock and reset, result, then
 configuration, status and scan.
@@ -321,8 +323,8 @@ the west end of the spine.
      - value
      - derived from
    * - tile
-     - 123.12 x 61.56 um
-     - the placed tile at ``WINDOW_DEPTH`` 15
+     - 131.22 x 65.61 um (123.12 x 61.56 um in the first cluster layout)
+     - the routed tile at ``WINDOW_DEPTH`` 15
    * - spine
      - 20.79 um
      - 250 crossing nets on a third of the M4 and M6 tracks
@@ -333,7 +335,7 @@ the west end of the spine.
      - 15.7 um wide
      - at least 12 um, widened until an eleventh bump column lands (see power)
    * - cluster
-     - 533.36 x 146.88 um
+     - 533.36 x 146.88 um in the first cluster layout
      - 2 x 61.56 + 20.79 + 2.16 + rounding; at least 135 um, so three bump rows
        land
 

@@ -5,6 +5,7 @@ Each row is one run of the flow on a committed state of the design.
 Slacks are at SS for setup and at FF for hold, with 5% OCV and the
 specification's uncertainty, and ideal clocks before the clock tree.
 Overflow is global-route overflow, and DRC counts the router's markers.
+Rows that reached sign-off give the figures of its recorded run.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +100,33 @@ Overflow is global-route overflow, and DRC counts the router's markers.
      - 5,951 after the first pass
      - 15,222 instances of the top after the tree
      - not written
+   * - D, finished as routed
+     - tile
+     - GDS and sign-off, OPEN
+     - -60.3 ps
+     - -471.1 ps
+     - +5.6 ps
+     - 0
+     - 10,071
+     - 4,283 um2 of cells, 58.9% of the core
+     - ``tile_route``
+   * - E, core for 52%, routability-driven placement
+     - tile
+     - GDS and sign-off, OPEN
+     - -26.8 ps
+     - -153.6 ps
+     - +5.1 ps
+     - 0
+     - 0
+     - 4,339 um2 of cells, 52.48% of the core
+     - ``tile_route``
+   * - cluster on the run D tile
+     - cluster
+     - GDS and sign-off
+     - -1.5 ps
+     - -1.5 ps
+     - +0.2 ps
+     - 0
+     - 0
+     - 14,324 cells of the top, 80.7% of the core with the tiles
+     - ``cluster_route``

@@ -9,43 +9,42 @@ broadcast gate program, each on its own capture window.
 The process is ASAP7, the core clock 1.0 GHz at SS (0.63 V, 100 C), and the block
 has no macros.
 
-![Placed tile, WINDOW_DEPTH 15: transpose array west, window, crossbar and LUT units in the centre, queue and decode below, egress east](runs/tre_tile_place.png)
-
-The tile after two detailed-route passes, with 10,071 markers left (not a final layout):
-
-![Tile after two detailed-route passes](runs/tre_tile_route.png)
+![Routed cluster: eight tiles in two rows around the spine](runs/tre_cluster_route.png)
 
 The block is **not signed off**.
 The RTL is frozen at commit 8f6dc7a.
-The tile runs through the clock tree and global route; its detailed routing
-stood at 10,071 markers after two capped passes and has not converged.
-The route ECO, GDS, abstract and timing views are scripted (`make finish`) but were
-not reached.
-The cluster runs through placement with scan, its clock tree and global route on
-provisional tile views (setup +6.5 ps, hold -1.1 ps, no overflow).
-No whole `signoff run` has been made on either level yet, so every sign-off check
-on the routed layout stays open in `signoff/pending`.
+Both levels have been taken to GDS and through a whole `signoff run`, with the
+verdicts below; every miss is listed in `signoff/pending`.
+
+| level | layout | verdict | open checks | run |
+|---|---|---|---|---|
+| tile | run E: no router markers, 52.48% utilization | OPEN, 21 checks pass | slack (setup -26.8 ps at SS), electrical (4,656 slew misses at SS) | `tile_route` run E, commit 75ac54a |
+| cluster | built on the earlier run D tile (capped route, 10,071 markers) | recorded run: 10 pass, 13 failed only on pending rows that were then out of date and are removed; structure and crossings pass in a rerun once listed | drc, lvs (one short inside the run D tile), slack (-1.5 ps), electrical (32 slew misses), levels, macros | `cluster_route`, commits 33514bd to 6212107 |
+
+The committed flow builds the run E tile, whose outline (131.22 x 65.61 um) differs
+from the run D tile's, so the cluster has yet to be rebuilt on it.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | tile after global route, setup WNS +25.9 ps at SS, propagated clocks, 5% OCV | `tile_route` run D |
-| hold | 8 ps uncertainty | tile after global route, +10.0 ps at FF | `tile_route` run D |
-| tile size | about 26,000 instances | 25,698 placed at `WINDOW_DEPTH` 15, before the tree and hold buffers | `tile_first_placement`, commit fd07e9a |
-| tile outline | 2:1 at 52% | 123.12 x 61.56 um, 51.9% at floorplan, 53.3% placed, 57.9% after the tree (not met on the final layout) | `tile_first_placement`, `tile_route` |
-| SLVT share | at most 25% per level | 0% in the tile and in the top | `tile_route`, cluster clock tree |
-| skew in a tile | 80 ps | 49 ps at SS, 38 ps at FF after the tree, estimated wires | `tile_route` run A |
-| skew across the cluster | 100 ps | not measured on the final layout | |
-| top's own size | about 14,000 instances | 10,601 cells synthesized; 15,222 instances with scan, repair and the tree on provisional tile views | cluster clock tree |
-| throughput per tile | 4 gates, 1 row, 1 word per cycle | 4, 1, 1 | bench `test=sustained`, commit 4cad6cd |
-| latency, tile port to tile port | at most 5 cycles | 4 | bench `test=sustained`, commit 4cad6cd |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, commit 4cad6cd |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, commit 4cad6cd |
-| static IR drop | 2.4% per cell, 1.6% at clock-tree cells, at power-virus power | cluster grid 0.76% at the worst tile pin, estimated uniform load | `cluster_floorplan` |
-| spine routing | no overflow | global route overflow 0, busiest cut 64% of M4 | `cluster_floorplan` |
-| flat timing, both modes | closed | script written and seen to fail on its cases; not run on final netlists | |
-| scan shift through every chain | passes on the final netlist | placed tile: chains of 1,928 and 1,928 pass; not run on final netlists | |
+| core clock | 1.0 GHz at SS | tile: setup -26.8 ps at SS (12 endpoints); cluster: -1.5 ps (1 endpoint) | sign-off, `tile_route` run E, `cluster_route` |
+| hold | 8 ps uncertainty | tile +5.1 ps, cluster +0.2 ps at FF | sign-off, same runs |
+| tile size | about 26,000 instances | 28,952 placed cells in the final tile | sign-off, `tile_route` run E |
+| tile outline | 2:1 at 52% | 131.22 x 65.61 um, 52.48% in the final tile | `make layout-targets`, run E |
+| SLVT share | at most 25% per level | 0% in the tile and in the top | `make layout-targets` |
+| skew in a tile | 80 ps | 31.6 ps at the tile's registers (sign-off, not flat) | `tile_route` run E |
+| skew across the cluster | 100 ps | 40.2 ps at the top's own registers; not measured flat | `cluster_route` |
+| top's own size | about 14,000 instances | 14,324 placed cells | `cluster_route` |
+| throughput per tile | 4 gates, 1 row, 1 word per cycle | 4, 1, 1 | bench `test=sustained` in sign-off |
+| latency, tile port to tile port | at most 5 cycles | 4 | bench `test=sustained` in sign-off |
+| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; cluster with one survivor (below) | sign-off mutants, commit 017566f |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
+| static IR drop | 3% at 1.25 times power-virus power (2.4% per cell at the power) | tile 0.22% over its pins, cluster grid 0.80% fed at the bumps; per-instance table not run | sign-off, run E and `cluster_route` |
+| power | power-virus workload | tile 11.5 mW, cluster 102.7 mW | sign-off |
+| spine routing | no overflow | global route overflow 0, no router markers | `cluster_route` |
+| flat timing, both modes | closed | script written and seen to fail on its cases; not run on the final netlists | |
+| scan shift through every chain | passes on the final netlist | tile 1,928 and 1,928; cluster chains 0 to 7 of 4,170 to 4,172 and chain 8 of 101, pass | `tile_route`, `cluster_route` |
 
 ## Layout of the repository
 
@@ -103,11 +102,12 @@ It takes hours and is not part of CI.
 ## Open items
 
 Every check that is not met yet is listed in `signoff/pending` with its reason.
-No whole `signoff run` and no `make signoff` has been completed yet.
-The tile's final utilization is over the 52% of the floorplan: the tree adds
-2,500 hold buffers and repair adds more, so the layout-targets check fails it.
-The sustained-workload column of the IR table has no source yet, because the
-sign-off power run uses the power-virus workload.
-One mutant survives: the reset of a tile's egress FIFO count, which a reset of the
-specified 4-cycle minimum cannot expose because four reset edges drain the
-three-entry FIFO.
+The tile's slew misses lie on crossbar inputs, where repair at global route saw far
+fewer on estimated wires; repair with a slew margin is the next change.
+The route ECO's repair (`ECO_REPAIR=1`) rerouted every net of the capped tile route
+and was stopped, so it is off by default and both layouts stand as routed.
+Flat timing across the hierarchy and the per-instance IR table were not run; the
+sustained-workload column of that table has no power source yet.
+One mutant of the cluster's bench survives: the reset of a tile's egress FIFO count,
+which a reset of the specified 4-cycle minimum cannot expose because four reset
+edges drain the three-entry FIFO.
