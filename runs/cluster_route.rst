@@ -102,9 +102,16 @@ tre_cluster``, 25 minutes) passes all nine chains: 4,172 flops in chains 0 and 2
 to 7, 4,170 in chain 1, and 101 in chain 8.
 The layout targets check passes (no SLVT cell, channels 8.21 um).
 
+``scripts/flat_timing.tcl`` on the sign-off runs' netlists and SPEF of the cluster
+and the run D tile (``FLAT_NETLISTS`` and ``FLAT_BLOCK_SPEF`` naming the run D
+folder) gave setup -60.3 ps at SS in func, the run D tile's own miss inside
+g_tile[3], hold +2.8 ps at FF in both modes, setup +166.1 ps at SS in shift, and
+clock skew of 62.3 ps at SS and 52.9 ps at FF over 33,374 registers (30.9 ps in
+each tile).
+
 Not done
 --------
 
 The cluster was not rebuilt on run E's tile, whose size differs.
-Flat timing across the hierarchy and the per-instance IR table were not run.
+The per-instance IR table was not run.
 The slew misses on the copied clock gates' test enables were not repaired.

@@ -34,7 +34,7 @@ from the run D tile's, so the cluster has yet to be rebuilt on it.
 | tile outline | 2:1 at 52% | 131.22 x 65.61 um, 52.48% in the final tile | `make layout-targets`, run E |
 | SLVT share | at most 25% per level | 0% in the tile and in the top | `make layout-targets` |
 | skew in a tile | 80 ps | 31.6 ps at the tile's registers (sign-off, not flat) | `tile_route` run E |
-| skew across the cluster | 100 ps | 40.2 ps at the top's own registers; not measured flat | `cluster_route` |
+| skew across the cluster | 100 ps | 62.3 ps at SS and 52.9 ps at FF, flat over 33,374 registers, on the run D tile | `scripts/flat_timing.tcl`, `cluster_route` |
 | top's own size | about 14,000 instances | 14,324 placed cells | `cluster_route` |
 | throughput per tile | 4 gates, 1 row, 1 word per cycle | 4, 1, 1 | bench `test=sustained` in sign-off |
 | latency, tile port to tile port | at most 5 cycles | 4 | bench `test=sustained` in sign-off |
@@ -43,7 +43,7 @@ from the run D tile's, so the cluster has yet to be rebuilt on it.
 | static IR drop | 3% at 1.25 times power-virus power (2.4% per cell at the power) | tile 0.22% over its pins, cluster grid 0.80% fed at the bumps; per-instance table not run | sign-off, run E and `cluster_route` |
 | power | power-virus workload | tile 11.5 mW, cluster 102.7 mW | sign-off |
 | spine routing | no overflow | global route overflow 0, no router markers | `cluster_route` |
-| flat timing, both modes | closed | script written and seen to fail on its cases; not run on the final netlists | |
+| flat timing, both modes | closed | cluster on the run D tile: func setup -60.3 ps at SS (inside a tile), hold +2.8 ps at FF; shift +166.1 ps and +2.8 ps | `make flat-timing` equivalent on the sign-off runs' netlists and SPEF, `cluster_route` |
 | scan shift through every chain | passes on the final netlist | tile 1,928 and 1,928; cluster chains 0 to 7 of 4,170 to 4,172 and chain 8 of 101, pass | `tile_route`, `cluster_route` |
 
 ## Layout of the repository
@@ -106,8 +106,8 @@ The tile's slew misses lie on crossbar inputs, where repair at global route saw 
 fewer on estimated wires; repair with a slew margin is the next change.
 The route ECO's repair (`ECO_REPAIR=1`) rerouted every net of the capped tile route
 and was stopped, so it is off by default and both layouts stand as routed.
-Flat timing across the hierarchy and the per-instance IR table were not run; the
-sustained-workload column of that table has no power source yet.
+The per-instance IR table was not run, and its sustained-workload column has no
+power source yet.
 One mutant of the cluster's bench survives: the reset of a tile's egress FIFO count,
 which a reset of the specified 4-cycle minimum cannot expose because four reset
 edges drain the three-entry FIFO.
