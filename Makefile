@@ -31,10 +31,12 @@ CTS_INPUTS = $(wildcard flow/$(LEVEL)/cts_*.tcl) flow/cts.tcl $(LIBRARY) flow/$(
 GRT_INPUTS = $(wildcard flow/$(LEVEL)/grt_*.tcl) flow/grt.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/route.tcl \
   sdc/$(LEVEL).func.sdc
 ROUTE_INPUTS = $(wildcard flow/$(LEVEL)/route_*.tcl) flow/route.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl sdc/$(LEVEL).func.sdc
-ECO_INPUTS = flow/route_eco.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/eco.tcl sdc/$(LEVEL).func.sdc
+ECO_INPUTS = flow/route_eco.tcl flow/extract.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/eco.tcl sdc/$(LEVEL).func.sdc
 CHECK_INPUTS = flow/check.tcl scripts/check_floorplan.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl \
   sdc/$(LEVEL).func.sdc sdc/$(LEVEL).shift.sdc
 
+# DRY=1 names the stages that would run, and runs none (the hashes of later stages then
+# read the stored ones)
 # A stage reruns only when the hash of its inputs, the tools, the thread count and the
 # previous stage's hash differs from the one stored beside its output.
 # $(1) stage, $(2) output, $(3) inputs, $(4) previous stage, $(5) command
@@ -45,6 +47,7 @@ define stage
 	if [ -f $(BUILD)/$(2) ] && [ "$$(cat $(BUILD)/$(1).hash 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(LEVEL) $(1): up to date"; \
 	else \
+	  if [ -n "$(DRY)" ]; then echo "$(LEVEL) $(1): would run"; exit 0; fi; \
 	  rm -f $(BUILD)/$(1).hash; \
 	  echo "$(LEVEL) $(1): running, log in $(BUILD)/logs/$(1).log"; \
 	  start=$$(date +%s); \
@@ -57,7 +60,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place check check-cases cts grt route eco finish clean reset-xcheck ci signoff cluster-study \
-  flat-timing layout-targets ir-table flat-timing-cases layout-targets-cases ir-table-cases
+  flat-timing layout-targets ir-table ir-sustained flat-timing-cases layout-targets-cases ir-table-cases
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(SYNTH_INPUTS),,$(YOSYS) -c flow/synth.tcl)
@@ -124,7 +127,18 @@ layout-targets:
 
 # sign-off run folders of the tile and the cluster for each workload
 VIRUS_RUNS ?= build/signoff/tre_tile build/signoff/tre_cluster
-SUSTAINED_RUNS ?=
+SUSTAINED_RUNS ?= build/signoff/tre_tile_sustained build/signoff/tre_cluster_sustained
+SIGNOFF ?= signoff
+
+# power and ir of each level under the sustained workload, for the per-instance IR table:
+# a configuration with the level's settings and that workload (scripts/sustained_config.py),
+# judged by signoff in a folder of its own
+ir-sustained:
+	@for level in tre_tile tre_cluster; do \
+	  $(PYTHON) scripts/sustained_config.py $$level build/sustained/$$level.toml || exit 1; \
+	  $(SIGNOFF) run build/sustained/$$level.toml --only power,ir -j $(THREADS) \
+	    --out build/signoff/$${level}_sustained || exit 1; \
+	done
 
 ir-table:
 	@[ -n "$(SUSTAINED_RUNS)" ] || { echo "ir-table: SUSTAINED_RUNS is not set"; exit 1; }
@@ -215,7 +229,8 @@ VIEW = LEVEL=$(LEVEL) TOP=$(TOP) BUILD_DIR=$(BUILD) VIEW_DB=$(BUILD)/6_final.odb
 
 # repair on extracted wires, and detailed routing of what it changed
 eco: route
-	$(call stage,5_eco,5_eco.odb,$(ECO_INPUTS),5_route,$(OPENROAD_RUN) flow/route_eco.tcl,$(ECO_PASSES))
+	$(call stage,5_eco,5_eco.odb,$(ECO_INPUTS),5_route,\
+	  $(if $(filter-out 0,$(ECO_REPAIR)),$(OPENROAD_RUN) flow/extract.tcl &&) $(OPENROAD_RUN) flow/route_eco.tcl,$(ECO_PASSES))
 
 finish: eco
 	$(call stage,6_final,6_final.gds,$(FINISH_INPUTS),5_eco,\

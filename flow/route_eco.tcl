@@ -3,6 +3,10 @@ source flow/$level/setup.tcl
 source flow/$level/eco.tcl
 
 read_stage $build_dir/5_route.odb func 1
+# the slew and capacitance margin of the repair, in percent (see repair_design below), and
+# the setup margin in ps
+set eco_slew_margin 25
+set eco_route_setup_margin 5
 set_dont_use $kit_dont_use_repair
 
 # repair on the routed database, then route only what changed
@@ -16,18 +20,23 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
-# ECO_REPAIR=0 leaves the repair out, and the routed database stands as it is; extraction
-# is then left out too, since it drops the router's patches from the database
+# ECO_REPAIR=0 leaves the repair out, and the routed database stands as it is
 set changed 0
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
-  # timing on the extracted wires
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  # timing on the wires that flow/extract.tcl extracted in a session of its own
+  # Nets that the repair changes take placement estimates; without them it timed them on
+  # wire-load models (EST-0027).
+  estimate_parasitics -placement
+  read_spef $build_dir/5_route.spef
   report_timing_summary 5_route
   report_area 5_route
 
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $eco_max_utilization
+  # The nets that the repair changes are timed on estimated wires. On run E's tile the
+  # placement estimate read the crossbar inputs' slew a quarter below the extracted one
+  # (300 against 388 ps at SS), so the slew limit keeps a margin.
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  repair_timing -setup -setup_margin $eco_route_setup_margin -repair_tns 100 -max_utilization $eco_max_utilization
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
 
   # the cell that the repair takes for hold buffers

@@ -62,6 +62,18 @@ step "function, tile" signoff_only tre_tile lock,design build/ci/function_tile.t
 step "four-state reset check" make reset-xcheck
 step "four-state reset check fails on its bad case" expect_failure scripts/reset_xcheck.sh --case reset_xcheck_bad
 step "scan shift fails on its bad case" expect_failure scripts/scan_shift.sh --case scan_shift_bad
+sustained_configs() {
+    local level
+    for level in tre_tile tre_cluster; do
+        python3 scripts/sustained_config.py "$level" "build/ci/sustained/$level.toml" &&
+            signoff validate "build/ci/sustained/$level.toml" || return 1
+    done
+}
+
+step "sustained-workload configurations" sustained_configs
+step "sustained-workload configuration fails on its bad case" expect_failure python3 scripts/sustained_config.py \
+    tre_tile build/ci/sustained/bad.toml --config tests/cases/sustained_config/tre_tile.toml \
+    --limits tests/cases/sustained_config/tre_tile.limits.toml
 step "tile through placement" make place LEVEL=tre_tile THREADS="$threads"
 step "tile constraints and floorplan targets" make check LEVEL=tre_tile THREADS="$threads"
 step "floorplan check on its cases" make check-cases

@@ -174,3 +174,14 @@ foreach corner {ss ff} {
 }
 close $channel
 puts [exec cat $reports_dir/4_cts.clock_groups.rpt]
+
+# scan enable of the copied clock gates
+# The gate copies in cts_pre hang their test enables on the scan enable net of the gate
+# they copy, up to 440 um away. Both modes hold scan_en by case analysis, which hides that
+# load from repair: the first cluster layout left 32 test-enable pins at up to 566 ps of
+# slew at SS. The enable's nets are repaired here with the case analysis lifted, as the
+# placement stage does for the rest of its tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
