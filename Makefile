@@ -198,11 +198,12 @@ ROUTE_PASSES = $(if $(DETAILED_ROUTE_ITERATIONS), passes $(DETAILED_ROUTE_ITERAT
 # ECO_ROUTE_ITERATIONS caps the route ECO's passes alike; it defaults to the same cap
 ECO_ROUTE_ITERATIONS ?= $(DETAILED_ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS
-# ECO_REPAIR=1 repairs on the extracted routed database and routes what changed. Its
-# detailed route, run on the tile's capped route with 10,071 markers, reached 1,083,915
-# markers within its first pass, so it is off until it is shown on a clean route; the
-# layout then stands as routed, and sign-off judges its hold.
-ECO_REPAIR ?= 0
+# ECO_REPAIR=1 repairs on the extracted routed database and routes what changed. The
+# cluster takes it (its first layout on the run E tile missed setup by 29.4 ps at SS on
+# the reset fan-out). The tile does not: on run E its detailed route worked the whole
+# crossbar block again (17,510 markers after the first pass) and did not reach its end
+# (runs/tile_route.rst), so the tile stands as routed and sign-off judges it.
+ECO_REPAIR ?= $(if $(filter tre_cluster,$(LEVEL)),1,0)
 export ECO_REPAIR
 ECO_PASSES = $(if $(ECO_ROUTE_ITERATIONS), passes $(ECO_ROUTE_ITERATIONS)) repair $(ECO_REPAIR)
 

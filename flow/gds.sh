@@ -27,14 +27,22 @@ while [ $# -gt 0 ]; do
 done
 
 # KLayout reads every LEF in the DEF's folder, and the technology file finds its LEFs
-# relative to that folder, so the DEF is streamed from a folder of its own
+# relative to that folder, so the DEF is streamed from a folder of its own. The DEF is
+# copied there: through a link, KLayout counted the paths from the link's target, missed
+# the tile's LEF ("Macro not found in LEF file: tre_tile - creating dummy macro") and
+# placed the mirrored tiles one tile height too low.
 stream=$build/gds
 rm -rf "$stream"
 mkdir -p "$stream"
-ln -s "$(realpath "$build/6_final.def")" "$stream/6_final.def"
+cp "$build/6_final.def" "$stream/6_final.def"
 "${PYTHON_EXE:-python3}" "$FLOW_HOME/util/generate_klayout_tech.py" \
     --template "$kit/KLayout/asap7.lyt" --output "$stream/klayout.lyt" \
     --lef-files "${lefs[@]}" --reference-dir "$stream"
 klayout -zz -rd design_name="$top" -rd in_def="$stream/6_final.def" -rd in_files="${gds[*]}" \
     -rd seal_file="" -rd out_file="$build/6_final.gds" -rd tech_file="$stream/klayout.lyt" \
-    -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"
+    -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py" 2>&1 | tee "$stream/def2stream.log"
+# a macro that the LEFs did not give is a dummy in the GDS
+if grep -q "Macro not found in LEF" "$stream/def2stream.log"; then
+    echo "gds.sh: a macro of the DEF is in none of the LEFs" >&2
+    exit 1
+fi

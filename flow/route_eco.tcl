@@ -7,6 +7,8 @@ read_stage $build_dir/5_route.odb func 1
 # the setup margin in ps
 set eco_slew_margin 25
 set eco_route_setup_margin 5
+# cells within this distance of a changed cell, in um, have their nets routed again
+set eco_neighbour_halo 0.5
 set_dont_use $kit_dont_use_repair
 
 # repair on the routed database, then route only what changed
@@ -102,6 +104,54 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
     }
   }
   utl::info FLW 70 "$changed cells new, resized or moved; [dict size $nets] nets routed again"
+
+  # The router finds no access point on a pin beside a changed cell whose old wire it
+  # keeps (DRT-1231 on window.entry[56]_reg/SI, in the tile's first route ECO, in its third
+  # pass): the nets of every cell that stands within a halo of a changed one are routed
+  # again too.
+  set halo [ord::microns_to_dbu $eco_neighbour_halo]
+  set bin [ord::microns_to_dbu 2.0]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      dict lappend bins "$x [expr {[$box yMin] / $bin}]" $inst
+    }
+  }
+  set neighbours 0
+  set neighbour_nets 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {($y0 - $bin) / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins "$bx $by"]} continue
+        foreach other [dict get $bins "$bx $by"] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0
+              || [$other_box yMin] > $y1} continue
+          if {[$other getMaster] ne "NULL" && ![[$other getMaster] isCore]} continue
+          incr neighbours
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $nets [$net getName]]} continue
+            dict set nets [$net getName] 1
+            incr neighbour_nets
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+              odb::dbWire_destroy $wire
+            }
+          }
+        }
+      }
+    }
+  }
+  utl::info FLW 75 "$neighbour_nets more nets of cells within $eco_neighbour_halo um of a changed cell routed again"
   check_placement -verbose
   global_connect
   # The incremental router works on the routed database, whose detailed wires take up
@@ -115,7 +165,38 @@ set route_passes [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_
 # With no cell changed, the routed database stands as it is: its markers are the route
 # stage's, and are reported there.
 if {$changed > 0} {
-  detailed_route -output_drc $reports_dir/5_eco.drc.rpt -droute_end_iter $route_passes -verbose 1
+  # A pin left without an access point (DRT-1231) stops the router; its net's wires are
+  # taken out and the router runs again, up to three times in all.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports_dir/5_eco.drc.rpt -droute_end_iter $route_passes -verbose 1} message]} {
+      break
+    }
+    # the error names only its code; the pin stands in the stage's log
+    set pin_name ""
+    set log_file $build_dir/logs/5_eco.log
+    if {[string match *DRT-1231* $message] && [file exists $log_file]} {
+      set channel [open $log_file]
+      foreach line [split [read $channel] \n] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line - pin_name
+      }
+      close $channel
+    }
+    if {$attempt >= 3 || $pin_name eq ""} {
+      error $message
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    utl::warn FLW 76 "attempt $attempt: no access point on $pin_name; the wires of [$net getName] are routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 } else {
   utl::info FLW 71 "no cell changed; detailed routing skipped"
 }

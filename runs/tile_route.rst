@@ -217,10 +217,46 @@ The slew gap was not diagnosed further. The worst pins are crossbar mux inputs, 
 in run B, where one window entry net fanned out across the crossbar. Repair with a
 slew margin at placement and global route is the next change, and was not run here.
 
+Route ECO on run E (not finished)
+---------------------------------
+
+The slew gap is one of estimated against extracted wires. Run E's routed database
+under the placement estimate gives the worst crossbar input 300 ps at SS; with the
+sign-off parasitics it gives 388 ps. The driver is an INVx1 that carries a window
+entry to 16 crossbar inputs over 80 um (``window._2264_``, 29 fF). Setup on the sign-off
+parasitics, timed by the flow's own sessions, is -26.8 ps, as at sign-off, and the
+flow's own extraction gives the same figure.
+
+The route ECO (``make eco LEVEL=tre_tile THREADS=7 ECO_REPAIR=1``, commit ddea9da)
+now extracts in a session of its own, repairs on those parasitics with a 25% slew
+margin, and routes again what changed. On run E it repaired 606 slew misses (551
+cells resized, 423 buffers), lifted setup from +4.5 to +17.3 ps against its 5 ps
+margin, and put in 93 hold buffers: 1,068 cells new, resized or moved, 1,914 nets to
+route again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - detailed route
+     - end
+   * - 1
+     - 17,510 markers after pass 0, 2,647 after pass 1
+     - stopped in pass 2, 50 minutes in, by ``[ERROR DRT-1231] Pin
+       window.entry\[56\]_reg/SI does not have access point``, on a flop that the
+       repair had not touched
+   * - 2, with the nets of every cell within 0.5 um of a changed one routed again
+       (9,737 more nets)
+     - 15,952 markers at 80% of pass 0
+     - stopped by hand 55 minutes in, to give its cores to the cluster's route ECO
+
+So the tile stands as run E, with its slew and setup misses, and the cluster is
+built on run E's views. ``ECO_REPAIR`` stays 0 for the tile. The ECO's detailed
+route works the whole crossbar block again (17,510 markers after its first pass,
+near the full route's 18,675), so it needs about as long as the route stage.
+
 What was not done
 -----------------
 
-The route ECO's repair was not used on either layout: its detailed route rerouted
-every net of the capped route rather than the 464 that the repair touched, and it
-has not been tried on run E's clean route.
-Run E's slew and setup misses were not repaired.
+The tile's route ECO did not reach its end, so run E's slew and setup misses were
+not repaired.
