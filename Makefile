@@ -198,12 +198,12 @@ ROUTE_PASSES = $(if $(DETAILED_ROUTE_ITERATIONS), passes $(DETAILED_ROUTE_ITERAT
 # ECO_ROUTE_ITERATIONS caps the route ECO's passes alike; it defaults to the same cap
 ECO_ROUTE_ITERATIONS ?= $(DETAILED_ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS
-# ECO_REPAIR=1 repairs on the extracted routed database and routes what changed. The
-# cluster takes it (its first layout on the run E tile missed setup by 29.4 ps at SS on
-# the reset fan-out). The tile does not: on run E its detailed route worked the whole
-# crossbar block again (17,510 markers after the first pass) and did not reach its end
-# (runs/tile_route.rst), so the tile stands as routed and sign-off judges it.
-ECO_REPAIR ?= $(if $(filter tre_cluster,$(LEVEL)),1,0)
+# ECO_REPAIR=1 repairs on the extracted routed database and routes what changed. It is
+# off for both levels: its detailed route worked most of each layout again (17,510
+# markers after the first pass on the run E tile, 5,197 on the cluster), near the route
+# stage's own time, and neither run reached its end (runs/tile_route.rst,
+# runs/cluster_route.rst). The layouts stand as routed, and sign-off judges them.
+ECO_REPAIR ?= 0
 export ECO_REPAIR
 ECO_PASSES = $(if $(ECO_ROUTE_ITERATIONS), passes $(ECO_ROUTE_ITERATIONS)) repair $(ECO_REPAIR)
 

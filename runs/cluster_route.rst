@@ -109,9 +109,72 @@ g_tile[3], hold +2.8 ps at FF in both modes, setup +166.1 ps at SS in shift, and
 clock skew of 62.3 ps at SS and 52.9 ps at FF over 33,374 registers (30.9 ps in
 each tile).
 
-Not done
---------
+Not done in that run
+--------------------
 
 The cluster was not rebuilt on run E's tile, whose size differs.
 The per-instance IR table was not run.
 The slew misses on the copied clock gates' test enables were not repaired.
+
+Run 2: the cluster on the run E tile
+====================================
+
+``make finish LEVEL=tre_cluster THREADS=8`` with the run E tile's views (commits
+ddea9da to the commit that records this run). The bump sources in
+``signoff/tre_cluster.toml`` were generated again by ``flow/tre_cluster/ir_early.tcl``
+for the new die, 583.36 x 154.98 um; its early estimate put the worst tile pin at
+0.71% (VDD, tile 7) on a uniform 28 mW a tile.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures (the flow's own timing, estimated wires)
+   * - clock tree
+     - 1,118 hold buffers; setup +11.0 ps at SS, hold +9.8 ps at FF; registers of
+       the top and the tiles within 50.6 ps at SS and 38.6 ps at FF. The new repair
+       of the scan enable with its case analysis lifted found 5 slew misses and put
+       14 buffers on 5 nets.
+   * - global route
+     - no overflow; setup +18.6 ps, hold +1.2 ps
+   * - detailed route
+     - 5,489, 843, 507, 10, 5, 5, 3, 3, 3, 3, 0 markers after passes 0 to 10, in
+       90 minutes at eight threads
+
+First sign-off run, not recorded
+--------------------------------
+
+A plain ``signoff run signoff/tre_cluster.toml -j 8`` on this layout found:
+
+- lvs ``gds/cells``: the four mirrored tiles (g_tile[0], [2], [4], [6]) lay one
+  tile height low in the GDS. The stream log said ``Macro not found in LEF file:
+  tre_tile - creating dummy macro``: ``flow/gds.sh`` linked the DEF into its stream
+  folder, and KLayout counted the tile LEF's relative path from the link's target.
+  The DEF is now copied, and the stream fails on a dummy macro. Streamed again, the
+  tiles stand at their places.
+- slack: setup -29.4 ps at SS in func (94 of 6,891 endpoints, the core reset
+  synchronizer's fan-out to status counters) and -22.1 ps at SS in shift (AHB request
+  index to core-port answer data, under its 2 ns max delay).
+- electrical: 24 pins over the 320 ps slew limit at SS in the status block (worst
+  470 ps at ``u_status._06903_/B``); the copied gates' test enables are no longer
+  among them.
+- macros now passes; drc was stopped unfinished, since its GDS was wrong.
+
+The flow's finish report read setup +125.9 ps and hold -26.1 ps; the flow's STA on
+the same database with the finish stage's SPEF read back gives -29.4 ps, as
+sign-off does, so the finish report's figures are not used.
+
+Route ECO on the cluster (stopped)
+----------------------------------
+
+``make eco LEVEL=tre_cluster ECO_REPAIR=1`` on the extracted routed database
+repaired 65 slew and 1 capacitance misses (24 cells resized, 41 buffers), took
+setup from -29.4 ps to +7.8 ps against its 5 ps margin on 72 endpoints, and put in
+77 hold buffers: 144 cells changed, 299 nets and 1,966 nets of neighbouring cells to
+route again. Its detailed route's first pass took 47 minutes and left 5,197 markers,
+near the route stage's own 5,489, so it was stopped for time, and the layout of
+record is the routed one without the ECO.
+

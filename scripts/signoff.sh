@@ -45,6 +45,7 @@ step "scan shift, cluster" scripts/scan_shift.sh --level tre_cluster \
     --netlist build/tre_cluster/6_final.v --netlist build/tre_tile/6_final.v
 step "flat timing and skew" make flat-timing THREADS="$threads"
 step "layout targets" make layout-targets
+step "power and IR under the sustained workload" make ir-sustained THREADS="$threads"
 step "per-instance IR" make ir-table
 
 for name in "${failures[@]}"; do

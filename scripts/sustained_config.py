@@ -71,6 +71,11 @@ def main():
         config = own_power.sub("[power]\n" + SUSTAINED + "\n", config)
     else:
         config += "\n[power]\n" + SUSTAINED + "\n"
+    # A hardened block's power at the top is its own run's: under this workload, the
+    # run that 'make ir-sustained' writes for it beside the level's
+    def macro_report(match):
+        return match.group(0) + f'report = "build/signoff/{match.group(1)}_sustained/report.json"\n'
+    config = re.sub(r'^\[\[macro\]\]\nname = "([^"]+)"\n', macro_report, config, flags=re.M)
     config_top, config_tables = split_top(config)
     limits_top, limits_tables = split_top(limits)
     if "include" in limits_top:
