@@ -178,3 +178,54 @@ route again. Its detailed route's first pass took 47 minutes and left 5,197 mark
 near the route stage's own 5,489, so it was stopped for time, and the layout of
 record is the routed one without the ECO.
 
+
+Recorded sign-off run
+---------------------
+
+``signoff run signoff/tre_cluster.toml --record -j 8`` on the routed layout without
+the ECO, streamed again with the copied DEF: SIGNOFF OPEN, 25 checks pass; open are
+drc, slack, electrical and levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - -29.4 ps (94 endpoints) / +131.5 ps / +218.5 ps
+   * - setup slack, shift, SS
+     - -22.1 ps (1 endpoint)
+   * - hold slack, SS / TT / FF
+     - +18.6 ps / +8.8 ps / +0.3 ps
+   * - register skew of the top
+     - 56.6 ps
+   * - GDS rule markers judged
+     - 6, M4.S.2 at the west edge (x 0.50 um, y 73.70 to 74.26 um)
+   * - lvs
+     - passes; the tiles stand at their places
+   * - pins over the 320 ps slew limit at SS
+     - 24, in the status block (worst 470 ps)
+   * - power and IR drop, power-virus workload
+     - 11.0 mW and 0.37%, of the top's cells alone: the tiles were given 0 mW,
+       and ``levels`` says that no run of the tile's own has judged its GDS, which
+       this session's finish rerun of the tile had streamed again
+
+The project's own checks on this run:
+
+- ``make flat-timing``: func setup -29.4 ps at SS (the top's reset fan-out), hold
+  +5.2 ps at FF; shift setup -22.1 ps at SS; clock skew 72.1 ps at SS and 57.8 ps
+  at FF over 33,374 registers, 31.6 ps in each tile, 3.8 ps for hclk.
+- ``scripts/scan_shift.sh --level tre_cluster`` on both final netlists: nine chains
+  pass (4,172 flops in chains 0 and 2 to 7, 4,170 in chain 1, 101 in chain 8;
+  33,475 in all; 27 minutes).
+- ``make ir-sustained`` then ``make ir-table``: the tile's sustained run gives
+  12.4 mW and 0.24%, the cluster's 111.4 mW with each tile at 12.4 mW; the table
+  passes, with at most 1.08% (VSS, g_tile[7]) under the sustained workload. Its
+  power-virus rows (at most 0.25%) lack the tiles' power, as above.
+
+Not done
+--------
+
+The route ECO did not reach its end. The tile's sign-off run was not repeated on
+its current GDS, so the cluster's power-virus power and IR and its levels check
+wait on it.

@@ -130,3 +130,13 @@ Rows that reached sign-off give the figures of its recorded run.
      - 0
      - 14,324 cells of the top, 80.7% of the core with the tiles
      - ``cluster_route``
+   * - cluster run 2, on the run E tile
+     - cluster
+     - GDS and sign-off, OPEN
+     - -29.4 ps
+     - -1.56 ns
+     - +0.3 ps
+     - 0
+     - 0
+     - 14,553 cells of the top, 79.1% of the core with the tiles
+     - ``cluster_route``

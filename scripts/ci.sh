@@ -65,7 +65,8 @@ step "scan shift fails on its bad case" expect_failure scripts/scan_shift.sh --c
 sustained_configs() {
     local level
     for level in tre_tile tre_cluster; do
-        python3 scripts/sustained_config.py "$level" "build/ci/sustained/$level.toml" &&
+        python3 scripts/sustained_config.py "$level" "build/ci/sustained/$level.toml" \
+            --runs tests/cases/sustained_config/runs &&
             signoff validate "build/ci/sustained/$level.toml" || return 1
     done
 }

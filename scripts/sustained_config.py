@@ -9,6 +9,7 @@ with only the workload changed to the sustained run. signoff then judges power a
 with it ('make ir-sustained'); the file is generated on each run and not committed.
 """
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -31,6 +32,8 @@ def main():
     parser.add_argument("output", type=Path)
     parser.add_argument("--config", help="the level's configuration (default signoff/LEVEL.toml)")
     parser.add_argument("--limits", help="the limits file that it includes (default signoff/LEVEL.limits.toml)")
+    parser.add_argument("--runs", default="build/signoff",
+                        help="the folder of the blocks' sustained runs, NAME_sustained (default build/signoff)")
     arguments = parser.parse_args()
     level, output = arguments.level, arguments.output
     config_path = arguments.config or f"signoff/{level}.toml"
@@ -71,11 +74,24 @@ def main():
         config = own_power.sub("[power]\n" + SUSTAINED + "\n", config)
     else:
         config += "\n[power]\n" + SUSTAINED + "\n"
-    # A hardened block's power at the top is its own run's: under this workload, the
-    # run that 'make ir-sustained' writes for it beside the level's
-    def macro_report(match):
-        return match.group(0) + f'report = "build/signoff/{match.group(1)}_sustained/report.json"\n'
-    config = re.sub(r'^\[\[macro\]\]\nname = "([^"]+)"\n', macro_report, config, flags=re.M)
+    # A hardened block's power at the top is its own run's, which signoff takes from the
+    # block's power-virus run; under this workload each copy is given the power of the
+    # block's own sustained run ('make ir-sustained' runs the tile first).
+    macros = re.findall(r'^\[\[macro\]\]\nname = "([^"]+)"\n', config, flags=re.M)
+    powers = []
+    for macro in macros:
+        report = Path(arguments.runs) / f"{macro}_sustained" / "report.json"
+        if not report.is_file():
+            print(f"sustained_config: FAIL, {report} not found: run the block under this workload first")
+            return 1
+        power_mw = json.loads(report.read_text()).get("figures", {}).get("power_mw")
+        if not isinstance(power_mw, (int, float)) or power_mw <= 0:
+            print(f"sustained_config: FAIL, {report} gives no power_mw")
+            return 1
+        powers.append(f"macro_mw.{macro} = {power_mw:.3f}")
+    if powers:
+        config = own_power.sub("[power]\n" + SUSTAINED + "\n" + "\n".join(powers) + "\n", config.replace(
+            "[power]\n" + SUSTAINED + "\n", "[power]\n", 1), count=1)
     config_top, config_tables = split_top(config)
     limits_top, limits_tables = split_top(limits)
     if "include" in limits_top:

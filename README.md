@@ -19,32 +19,35 @@ verdicts below; every miss is listed in `signoff/pending`.
 | level | layout | verdict | open checks | run |
 |---|---|---|---|---|
 | tile | run E: no router markers, 52.48% utilization | OPEN, 21 checks pass | slack (setup -26.8 ps at SS), electrical (4,656 slew misses at SS) | `tile_route` run E, commit 75ac54a |
-| cluster | built on the earlier run D tile (capped route, 10,071 markers) | recorded run: 10 pass, 13 failed only on pending rows that were then out of date and are removed; structure and crossings pass in a rerun once listed | drc, lvs (one short inside the run D tile), slack (-1.5 ps), electrical (32 slew misses), levels, macros | `cluster_route`, commits 33514bd to 6212107 |
+| cluster | run 2, on the run E tile's views: no router markers, lvs clean | OPEN, 25 checks pass | drc (6 M4.S.2 markers at the west edge), slack (setup -29.4 ps func, -22.1 ps shift, at SS), electrical (24 slew misses at SS in the status block), levels (no tile run on the tile GDS as merged) | `cluster_route` run 2 |
 
-The committed flow builds the run E tile, whose outline (131.22 x 65.61 um) differs
-from the run D tile's, so the cluster has yet to be rebuilt on it.
+The cluster and the committed flow now use the same tile, run E.
+A route ECO that repairs on the extracted routed database (`make eco ECO_REPAIR=1`)
+cleared the tile's slew misses and setup miss and the cluster's in its own timing, but
+its detailed route worked most of each layout again and neither run reached its end
+in this session; both layouts stand as routed (`tile_route`, `cluster_route`).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | tile: setup -26.8 ps at SS (12 endpoints); cluster: -1.5 ps (1 endpoint) | sign-off, `tile_route` run E, `cluster_route` |
-| hold | 8 ps uncertainty | tile +5.1 ps, cluster +0.2 ps at FF | sign-off, same runs |
+| core clock | 1.0 GHz at SS | tile: setup -26.8 ps at SS (12 endpoints); cluster: -29.4 ps in func (94 endpoints, reset fan-out) and -22.1 ps in shift (1 endpoint) | sign-off, `tile_route` run E, `cluster_route` run 2 |
+| hold | 8 ps uncertainty | tile +5.1 ps at FF; cluster flat +5.2 ps at FF | sign-off run E; `make flat-timing` on cluster run 2 |
 | tile size | about 26,000 instances | 28,952 placed cells in the final tile | sign-off, `tile_route` run E |
 | tile outline | 2:1 at 52% | 131.22 x 65.61 um, 52.48% in the final tile | `make layout-targets`, run E |
 | SLVT share | at most 25% per level | 0% in the tile and in the top | `make layout-targets` |
 | skew in a tile | 80 ps | 31.6 ps at the tile's registers (sign-off, not flat) | `tile_route` run E |
-| skew across the cluster | 100 ps | 62.3 ps at SS and 52.9 ps at FF, flat over 33,374 registers, on the run D tile | `scripts/flat_timing.tcl`, `cluster_route` |
-| top's own size | about 14,000 instances | 14,324 placed cells | `cluster_route` |
+| skew across the cluster | 100 ps | 72.1 ps at SS and 57.8 ps at FF, flat over 33,374 registers; 31.6 ps in each tile | `make flat-timing`, `cluster_route` run 2 |
+| top's own size | about 14,000 instances | 14,553 placed cells | `cluster_route` run 2 |
 | throughput per tile | 4 gates, 1 row, 1 word per cycle | 4, 1, 1 | bench `test=sustained` in sign-off |
 | latency, tile port to tile port | at most 5 cycles | 4 | bench `test=sustained` in sign-off |
 | mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; cluster with one survivor (below) | sign-off mutants, commit 017566f |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| static IR drop | 3% at 1.25 times power-virus power (2.4% per cell at the power) | tile 0.22% over its pins, cluster grid 0.80% fed at the bumps; per-instance table not run | sign-off, run E and `cluster_route` |
-| power | power-virus workload | tile 11.5 mW, cluster 102.7 mW | sign-off |
+| static IR drop | 3% at 1.25 times power-virus power (2.4% per cell at the power) | tile 0.22% over its pins (run E); cluster run 2 0.36% at the bumps but without the tiles' power (see open items); per-instance table: sustained workload at most 1.08%, power-virus rows without the tiles' power | sign-off, `make ir-sustained`, `make ir-table` |
+| power | power-virus workload | tile 11.5 mW (run E); cluster 102.7 mW on the run D tile; sustained: tile 12.4 mW, cluster 111.4 mW | sign-off, `make ir-sustained` |
 | spine routing | no overflow | global route overflow 0, no router markers | `cluster_route` |
-| flat timing, both modes | closed | cluster on the run D tile: func setup -60.3 ps at SS (inside a tile), hold +2.8 ps at FF; shift +166.1 ps and +2.8 ps | `make flat-timing` equivalent on the sign-off runs' netlists and SPEF, `cluster_route` |
-| scan shift through every chain | passes on the final netlist | tile 1,928 and 1,928; cluster chains 0 to 7 of 4,170 to 4,172 and chain 8 of 101, pass | `tile_route`, `cluster_route` |
+| flat timing, both modes | closed | cluster run 2: func setup -29.4 ps at SS (top), hold +5.2 ps at FF; shift setup -22.1 ps at SS | `make flat-timing`, `cluster_route` run 2 |
+| scan shift through every chain | passes on the final netlist | tile 1,928 and 1,928; cluster run 2: chains 0 to 7 of 4,170 to 4,172 and chain 8 of 101, 33,475 flops, pass | `tile_route`, `cluster_route` run 2 |
 
 ## Layout of the repository
 
@@ -102,12 +105,20 @@ It takes hours and is not part of CI.
 ## Open items
 
 Every check that is not met yet is listed in `signoff/pending` with its reason.
-The tile's slew misses lie on crossbar inputs, where repair at global route saw far
-fewer on estimated wires; repair with a slew margin is the next change.
-The route ECO's repair (`ECO_REPAIR=1`) rerouted every net of the capped tile route
-and was stopped, so it is off by default and both layouts stand as routed.
-The per-instance IR table was not run, and its sustained-workload column has no
-power source yet.
+The tile's slew misses lie on crossbar inputs, driven by small inverters over 80 um,
+where the placement estimate reads a quarter less slew than the extracted wires. The
+cluster's setup misses are on the core reset synchronizer's fan-out and on the AHB
+request-data crossing. The route ECO repaired both in the flow's timing on the
+extracted wires, but was stopped in its detailed route (`ECO_REPAIR` is 0 by
+default); a repair with a slew margin before routing is the other way, not run.
+The tile's finish stage predates the copying of the DEF in `flow/gds.sh`: the tile
+has no block of its own, so its GDS was not affected by the link, but a rebuild
+streams it again.
+The cluster's recorded power-virus power and IR drop leave out the tiles: its
+sign-off run gave each tile 0 mW, since the tile's run E sign-off folder names a GDS
+that this session's finish rerun of the tile streamed again (and its verdict there is
+FAIL from pending rows that were out of date then). The tile's sign-off run must be
+repeated on its current GDS, then the cluster's.
 One mutant of the cluster's bench survives: the reset of a tile's egress FIFO count,
 which a reset of the specified 4-cycle minimum cannot expose because four reset
 edges drain the three-entry FIFO.
