@@ -14,8 +14,10 @@ global_route -congestion_iterations 100 -congestion_report_file $reports_dir/5_r
 # timing on global-route parasitics
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $eco_max_utilization
+# The slew, capacitance and setup margins cover the gap between global-route estimates
+# and extracted wires (flow/$level/eco.tcl).
+repair_design -slew_margin $eco_grt_slew_margin -cap_margin $eco_grt_slew_margin
+repair_timing -setup -setup_margin $eco_grt_setup_margin -repair_tns 100 -max_utilization $eco_max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
 detailed_placement
 check_placement -verbose

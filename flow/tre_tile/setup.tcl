@@ -3,8 +3,9 @@ set floorplan_utilization 0.52
 # The core is sized for the routed layout: the clock tree, hold buffers and repair added
 # 13.5% to the synthesized cell area in the run that first routed the tile (3,797 um2 after
 # synthesis, 4,308.6 um2 after global route), so the placed design sits near 46% and the
-# routed one near 52%.
-set floorplan_growth 1.135
+# routed one near 52%. Run E, on 1.135, ended at 52.48% (15.1% growth); the margins of the
+# global-route repair (flow/tre_tile/eco.tcl) add about 1% more, so 1.16.
+set floorplan_growth 1.16
 set floorplan_aspect 2.0
 set floorplan_pin_depth 0.6
 set floorplan_pin_layers {M5 M3}
