@@ -798,6 +798,10 @@ module tre_cluster_tb;
       measure_words[tile] = 0;
       measure_gates[tile] = 0;
     end
+
+    // The minimum rst_n starts with every result port ready, so the egress of the
+    // power-up state drains while rst_n crosses into the tiles and the reset must clear the rest.
+    res_ready = minimum ? '1 : '0;
     repeat (core_edges) @(posedge clk);
     #(clock_period * 0.43);
     rst_n = 1'b1;

@@ -41,7 +41,7 @@ in this session; both layouts stand as routed (`tile_route`, `cluster_route`).
 | top's own size | about 14,000 instances | 14,553 placed cells | `cluster_route` run 2 |
 | throughput per tile | 4 gates, 1 row, 1 word per cycle | 4, 1, 1 | bench `test=sustained` in sign-off |
 | latency, tile port to tile port | at most 5 cycles | 4 | bench `test=sustained` in sign-off |
-| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; cluster with one survivor (below) | sign-off mutants, commit 017566f |
+| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; cluster 30 of 30 and 20 of 20 | tile: `signoff run signoff/tre_tile.toml --only mutants -j 3`; cluster: `signoff run signoff/tre_cluster.toml --only lock,design,bench,coverage,mutants -j 3` |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | static IR drop | 3% at 1.25 times power-virus power (2.4% per cell at the power) | tile 0.22% over its pins (run E); cluster run 2 0.36% at the bumps but without the tiles' power (see open items); per-instance table: sustained workload at most 1.08%, power-virus rows without the tiles' power | sign-off, `make ir-sustained`, `make ir-table` |
 | power | power-virus workload | tile 11.5 mW (run E); cluster 102.7 mW on the run D tile; sustained: tile 12.4 mW, cluster 111.4 mW | sign-off, `make ir-sustained` |
@@ -119,6 +119,12 @@ sign-off run gave each tile 0 mW, since the tile's run E sign-off folder names a
 that this session's finish rerun of the tile streamed again (and its verdict there is
 FAIL from pending rows that were out of date then). The tile's sign-off run must be
 repeated on its current GDS, then the cluster's.
-One mutant of the cluster's bench survives: the reset of a tile's egress FIFO count,
-which a reset of the specified 4-cycle minimum cannot expose because four reset
-edges drain the three-entry FIFO.
+The cluster's bench catches every drawn mutant, 30 of 30 and 20 of 20 in control logic
+(`signoff run signoff/tre_cluster.toml --only lock,design,bench,coverage,mutants -j 3`).
+The last survivor was a lost reset of a tile's egress FIFO count (`fifo_count` in
+`tre_egress`). A reset in traffic cannot expose it, because the count never exceeds the
+three FIFO entries and the four reset edges of the minimum `rst_n` drain them.
+A count left by power-up can exceed them. The minimum power-up reset (`test=reset_both`)
+therefore starts with every result port ready, so that the egress drains while `rst_n`
+crosses into the tiles, and a count that the reset leaves sends words that no bundle
+emitted.
