@@ -140,3 +140,13 @@ Rows that reached sign-off give the figures of its recorded run.
      - 0
      - 14,553 cells of the top, 79.1% of the core with the tiles
      - ``cluster_route``
+   * - F, repair margins at global route
+     - tile
+     - GDS and sign-off, PASS
+     - +11.2 ps
+     - 0
+     - +6.5 ps
+     - 0
+     - 0
+     - 4,381.9 um2 of cells at sign-off, 51.69% of the core
+     - ``tile_route``

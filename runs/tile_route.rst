@@ -255,8 +255,72 @@ built on run E's views. ``ECO_REPAIR`` stays 0 for the tile. The ECO's detailed
 route works the whole crossbar block again (17,510 markers after its first pass,
 near the full route's 18,675), so it needs about as long as the route stage.
 
+Run F: repair with a margin for the routed wires
+------------------------------------------------
+
+Run E's slew and setup misses came from the gap between global-route estimates and
+extracted wires, and the route ECO that repaired them on the extracted layout needed
+as long as the route stage. The repair at global route now keeps that gap as a
+margin: ``repair_design -slew_margin 25 -cap_margin 25`` and ``repair_timing`` with a
+40 ps setup margin (``flow/tre_tile/eco.tcl``). The margin adds cells, so the core
+is sized for 16% growth after synthesis (``floorplan_growth`` 1.16) and the outline
+became 132.84 x 66.42 um. The build ran at 14 threads (``make finish LEVEL=tre_tile
+THREADS=14``), after the build folder had been lost, and was rebuilt from the
+committed files.
+
+At global route the repair found 665 slew misses against the tightened limit::
+
+    [INFO RSZ-0034] Found 665 slew violations.
+    [INFO RSZ-0039] Resized 489 instances.
+    [INFO RSZ-0038] Inserted 495 buffers in 269 nets.
+    [INFO RSZ-0094] Found 27 endpoints with setup violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run E
+     - run F
+   * - utilization, placed / after the tree / after global route
+     - 47.9% / not noted / 52.5%
+     - 46.67% / 50.76% / 51.69%
+   * - setup at SS, placed / after the tree / global route
+     - +32.9 / +27.3 / +21.3 ps
+     - +51.3 / +38.4 / +47.7 ps
+   * - hold buffers of the tree
+     - 2,678
+     - 2,549
+   * - global-route overflow
+     - 0
+     - 0 (M2 57.7%, M3 48.9%)
+   * - detailed-route markers after each pass
+     - 18,675, 5,292, 4,739, 163, 13, 0
+     - 18,952, 5,289, 4,721, 243, 4, 4, 0
+   * - detailed-route time
+     - 134 min at 7 threads
+     - 35 min at 14 threads
+   * - sign-off setup at SS / TT / FF, func
+     - -26.8 / +258.2 / +306.8 ps
+     - +11.2 / +261.5 / +309.3 ps
+   * - sign-off hold at SS / TT / FF
+     - not noted / not noted / +5.1 ps
+     - +23.2 / +12.2 / +6.5 ps
+   * - pins over the 320 ps slew limit at SS
+     - 4,656
+     - 0
+   * - power and IR drop, power-virus workload
+     - 11.5 mW, 0.22%
+     - 11.6 mW, 0.27%
+
+``signoff run signoff/tre_tile.toml --record -j 6`` on run F gave **SIGNOFF PASS**
+(26 checks pass; frozen, macros, antenna, rebuilt, levels, goals, faults and record
+not applicable). Shift setup is +5,662 ps at SS, register skew 29.1 ps, DRC 0 and
+LVS clean. ``make layout-targets`` on the final database passes at 51.69%
+(4,413.5 um2 of cells in 8,538.0 um2 of core, no SLVT cell). The route ECO was not
+needed and stays off.
+
 What was not done
 -----------------
 
-The tile's route ECO did not reach its end, so run E's slew and setup misses were
-not repaired.
+The tile's route ECO on run E did not reach its end. Run F made it unnecessary, and
+it was not run on run F.

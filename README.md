@@ -11,14 +11,14 @@ has no macros.
 
 ![Routed cluster: eight tiles in two rows around the spine](runs/tre_cluster_route.png)
 
-The block is **not signed off**.
+The tile is signed off (SIGNOFF PASS, run F). The cluster is **not signed off**.
 The RTL is frozen at commit 8f6dc7a.
 Both levels have been taken to GDS and through a whole `signoff run`, with the
 verdicts below; every miss is listed in `signoff/pending`.
 
 | level | layout | verdict | open checks | run |
 |---|---|---|---|---|
-| tile | run E: no router markers, 52.48% utilization | OPEN, 21 checks pass | slack (setup -26.8 ps at SS), electrical (4,656 slew misses at SS) | `tile_route` run E, commit 75ac54a |
+| tile | run F: no router markers, 51.69% utilization | **PASS**, 26 checks pass | none | `tile_route` run F |
 | cluster | run 2, on the run E tile's views: no router markers, lvs clean | OPEN, 25 checks pass | drc (6 M4.S.2 markers at the west edge), slack (setup -29.4 ps func, -22.1 ps shift, at SS), electrical (24 slew misses at SS in the status block), levels (no tile run on the tile GDS as merged) | `cluster_route` run 2 |
 
 The cluster and the committed flow now use the same tile, run E.
@@ -31,20 +31,20 @@ in this session; both layouts stand as routed (`tile_route`, `cluster_route`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | tile: setup -26.8 ps at SS (12 endpoints); cluster: -29.4 ps in func (94 endpoints, reset fan-out) and -22.1 ps in shift (1 endpoint) | sign-off, `tile_route` run E, `cluster_route` run 2 |
-| hold | 8 ps uncertainty | tile +5.1 ps at FF; cluster flat +5.2 ps at FF | sign-off run E; `make flat-timing` on cluster run 2 |
-| tile size | about 26,000 instances | 28,952 placed cells in the final tile | sign-off, `tile_route` run E |
-| tile outline | 2:1 at 52% | 131.22 x 65.61 um, 52.48% in the final tile | `make layout-targets`, run E |
+| core clock | 1.0 GHz at SS | tile: setup +11.2 ps at SS (run F); cluster: -29.4 ps in func (94 endpoints, reset fan-out) and -22.1 ps in shift (1 endpoint) | sign-off, `tile_route` run E, `cluster_route` run 2 |
+| hold | 8 ps uncertainty | tile +6.5 ps at FF (run F); cluster flat +5.2 ps at FF | sign-off run E; `make flat-timing` on cluster run 2 |
+| tile size | about 26,000 instances | 29,119 placed cells in the final tile | sign-off, `tile_route` run F |
+| tile outline | 2:1 at 52% | 132.84 x 66.42 um, 51.69% in the final tile | `make layout-targets`, run F |
 | SLVT share | at most 25% per level | 0% in the tile and in the top | `make layout-targets` |
-| skew in a tile | 80 ps | 31.6 ps at the tile's registers (sign-off, not flat) | `tile_route` run E |
+| skew in a tile | 80 ps | 29.1 ps at the tile's registers (sign-off, not flat) | `tile_route` run F |
 | skew across the cluster | 100 ps | 72.1 ps at SS and 57.8 ps at FF, flat over 33,374 registers; 31.6 ps in each tile | `make flat-timing`, `cluster_route` run 2 |
 | top's own size | about 14,000 instances | 14,553 placed cells | `cluster_route` run 2 |
 | throughput per tile | 4 gates, 1 row, 1 word per cycle | 4, 1, 1 | bench `test=sustained` in sign-off |
 | latency, tile port to tile port | at most 5 cycles | 4 | bench `test=sustained` in sign-off |
 | mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; cluster 30 of 30 and 20 of 20 | tile: `signoff run signoff/tre_tile.toml --only mutants -j 3`; cluster: `signoff run signoff/tre_cluster.toml --only lock,design,bench,coverage,mutants -j 3` |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| static IR drop | 3% at 1.25 times power-virus power (2.4% per cell at the power) | tile 0.22% over its pins (run E); cluster run 2 0.36% at the bumps but without the tiles' power (see open items); per-instance table: sustained workload at most 1.08%, power-virus rows without the tiles' power | sign-off, `make ir-sustained`, `make ir-table` |
-| power | power-virus workload | tile 11.5 mW (run E); cluster 102.7 mW on the run D tile; sustained: tile 12.4 mW, cluster 111.4 mW | sign-off, `make ir-sustained` |
+| static IR drop | 3% at 1.25 times power-virus power (2.4% per cell at the power) | tile 0.27% over its pins (run F); cluster run 2 0.36% at the bumps but without the tiles' power (see open items); per-instance table: sustained workload at most 1.08%, power-virus rows without the tiles' power | sign-off, `make ir-sustained`, `make ir-table` |
+| power | power-virus workload | tile 11.6 mW (run F); cluster 102.7 mW on the run D tile; sustained: tile 12.4 mW, cluster 111.4 mW | sign-off, `make ir-sustained` |
 | spine routing | no overflow | global route overflow 0, no router markers | `cluster_route` |
 | flat timing, both modes | closed | cluster run 2: func setup -29.4 ps at SS (top), hold +5.2 ps at FF; shift setup -22.1 ps at SS | `make flat-timing`, `cluster_route` run 2 |
 | scan shift through every chain | passes on the final netlist | tile 1,928 and 1,928; cluster run 2: chains 0 to 7 of 4,170 to 4,172 and chain 8 of 101, 33,475 flops, pass | `tile_route`, `cluster_route` run 2 |
