@@ -199,10 +199,9 @@ ROUTE_PASSES = $(if $(DETAILED_ROUTE_ITERATIONS), passes $(DETAILED_ROUTE_ITERAT
 ECO_ROUTE_ITERATIONS ?= $(DETAILED_ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS
 # ECO_REPAIR=1 repairs on the extracted routed database and routes what changed. It is
-# off for both levels: its detailed route worked most of each layout again (17,510
-# markers after the first pass on the run E tile, 5,197 on the cluster), near the route
-# stage's own time, and neither run reached its end (runs/tile_route.rst,
-# runs/cluster_route.rst). The layouts stand as routed, and sign-off judges them.
+# off for both levels: its detailed route works most of each layout again, near the route
+# stage's own time. The tile meets its limits as routed; the cluster's attempt on run 3
+# stopped in the router (DRT-1231, runs/cluster_route.rst).
 ECO_REPAIR ?= 0
 export ECO_REPAIR
 ECO_PASSES = $(if $(ECO_ROUTE_ITERATIONS), passes $(ECO_ROUTE_ITERATIONS)) repair $(ECO_REPAIR)
@@ -221,7 +220,9 @@ route: grt
 # fill, database, netlist, abstract and parasitics; then GDS, and a timing view of each
 # corner, each in a session of its own
 FINISH_INPUTS = flow/finish.tcl flow/gds.sh flow/views.tcl flow/gds_image.py $(LIBRARY) \
-  flow/$(LEVEL)/setup.tcl sdc/$(LEVEL).func.sdc $(BLOCK_VIEWS)
+  flow/$(LEVEL)/setup.tcl sdc/$(LEVEL).func.sdc $(BLOCK_VIEWS) $(FINISH_POST)
+# a level's own changes to the final database, before the GDS is streamed
+FINISH_POST = $(wildcard flow/$(LEVEL)/finish_post.tcl)
 # the tile's abstract and its layout, merged into the cluster's GDS
 TILE_GDS ?= build/tre_tile/6_final.gds
 BLOCK_VIEWS = $(if $(filter tre_cluster,$(LEVEL)),$(TILE_VIEWS)/tre_tile.lef $(TILE_GDS))
@@ -236,6 +237,7 @@ eco: route
 finish: eco
 	$(call stage,6_final,6_final.gds,$(FINISH_INPUTS),5_eco,\
 	  $(OPENROAD_RUN) flow/finish.tcl && \
+	  $(if $(FINISH_POST),$(OPENROAD_RUN) $(FINISH_POST) &&) \
 	  flow/gds.sh $(BUILD) $(TOP) $(BLOCK_VIEWS) && \
 	  CORNER=ss $(VIEW) && CORNER=ff $(VIEW) && CORNER=tt $(VIEW) && \
 	  $(PYTHON) flow/gds_image.py $(BUILD)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \

@@ -168,19 +168,19 @@ if {$changed > 0} {
   # A pin left without an access point (DRT-1231) stops the router; its net's wires are
   # taken out and the router runs again, up to three times in all.
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports_dir/5_eco.drc.rpt -droute_end_iter $route_passes -verbose 1} message]} {
+    # the error names only its code, and the pin stands in the router's messages, which
+    # are not yet in the stage's log when the error returns, so they are kept in a string
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports_dir/5_eco.drc.rpt -droute_end_iter $route_passes -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
-    # the error names only its code; the pin stands in the stage's log
     set pin_name ""
-    set log_file $build_dir/logs/5_eco.log
-    if {[string match *DRT-1231* $message] && [file exists $log_file]} {
-      set channel [open $log_file]
-      foreach line [split [read $channel] \n] {
-        regexp {DRT-1231\] Pin (\S+) does not have access point} $line - pin_name
-      }
-      close $channel
+    if {[string match *DRT-1231* $message]} {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $output - pin_name
     }
+    unset output
     if {$attempt >= 3 || $pin_name eq ""} {
       error $message
     }

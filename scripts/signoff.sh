@@ -4,6 +4,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The layouts of record were built at these thread counts, and the router repeats its
+# result exactly only at the same count.
+tile_threads=${TILE_THREADS:-14}
+cluster_threads=${CLUSTER_THREADS:-8}
 threads=${THREADS:-8}
 passed=0
 failed=0
@@ -34,9 +38,9 @@ signoff_level() {
     [ $status -eq 0 ] && [ "$(tail -n 1 "build/checks/signoff_$level.txt")" = "SIGNOFF PASS" ]
 }
 
-step "tile to GDS" make finish LEVEL=tre_tile THREADS="$threads"
+step "tile to GDS" make finish LEVEL=tre_tile THREADS="$tile_threads"
 step "tile sign-off" signoff_level tre_tile
-step "cluster to GDS" make finish LEVEL=tre_cluster THREADS="$threads"
+step "cluster to GDS" make finish LEVEL=tre_cluster THREADS="$cluster_threads"
 step "cluster sign-off" signoff_level tre_cluster
 
 step "four-state reset check" make reset-xcheck

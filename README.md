@@ -95,6 +95,10 @@ the hash of its inputs changes:
 own and without the ports' driving cell).
 The cluster reads the tile's views from `TILE_VIEWS` (default `build/tre_tile`).
 
+The layouts of record were built with `THREADS=14` for the tile and `THREADS=8` for
+the cluster; the router repeats its result exactly only at the same count, and
+`make signoff` uses these counts (`TILE_THREADS`, `CLUSTER_THREADS`).
+
 `make signoff` builds both levels to GDS, runs `signoff run` on each, and then the
 project's own checks: the four-state reset simulation, scan shift through every
 chain of both final netlists (`scripts/scan_shift.sh`), flat timing and skew in
