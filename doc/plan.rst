@@ -275,11 +275,11 @@ Tile
 The tile is a 2:1 rectangle with its long edge horizontal, at 52% utilization,
 which is set low because the crossbar is bound by wiring.
 Its outline follows from the synthesized cell area with scan flops and the growth
-that the flow adds after synthesis (the clock tree, hold buffers and repair, 13.5%
-in the first routed tile): the core area is that area divided by 0.52, its width is
+that the flow adds after synthesis (the clock tree, hold buffers and repair, 16%
+with the repair margins at global route): the core area is that area divided by 0.52, its width is
 the square root of twice that area and its height half the width.
-At ``WINDOW_DEPTH`` 15 this gives 131.22 by 65.61 um, and the routed tile ends at
-52.48% (run record ``tile_route``, run E).
+At ``WINDOW_DEPTH`` 15 this gives 132.84 by 66.42 um, and the routed tile ends at
+51.69% (run record ``tile_route``, run F).
 All pins sit on the south edge, which faces the spine, on M5 and M3.
 From west to east they run as capture, instruction, clock and reset, result, then
 configuration, status and scan.
@@ -323,19 +323,19 @@ the west end of the spine.
      - value
      - derived from
    * - tile
-     - 131.22 x 65.61 um (123.12 x 61.56 um in the first cluster layout)
+     - 132.84 x 66.42 um (123.12 x 61.56 um in the first cluster layout)
      - the routed tile at ``WINDOW_DEPTH`` 15
    * - spine
      - 20.79 um
      - 250 crossing nets on a third of the M4 and M6 tracks
    * - channels
-     - 8.21 um
+     - 8.42 um
      - M7 straps and repeaters, within 12 um
    * - west block
-     - 15.7 um wide
+     - 26.08 um wide (15.7 um in the first cluster layout)
      - at least 12 um, widened until an eleventh bump column lands (see power)
    * - cluster
-     - 533.36 x 146.88 um in the first cluster layout
+     - 583.254 x 156.6 um (533.36 x 146.88 um in the first cluster layout)
      - 2 x 61.56 + 20.79 + 2.16 + rounding; at least 135 um, so three bump rows
        land
 

@@ -7,11 +7,9 @@ read_stage $build_dir/5_route.odb func 1
 # the setup margin in ps
 set eco_slew_margin 25
 set eco_route_setup_margin 5
-# cells within this distance of a changed cell, in um, have their nets routed again
-set eco_neighbour_halo 0.5
 set_dont_use $kit_dont_use_repair
 
-# repair on the routed database, then route only what changed
+# repair on the routed database, then route again
 # Every cell that is not new or resized is locked around legalization, so that the
 # router's work elsewhere stands.
 set block [ord::get_db_block]
@@ -105,53 +103,21 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
   }
   utl::info FLW 70 "$changed cells new, resized or moved; [dict size $nets] nets routed again"
 
-  # The router finds no access point on a pin beside a changed cell whose old wire it
-  # keeps (DRT-1231 on window.entry[56]_reg/SI, in the tile's first route ECO, in its third
-  # pass): the nets of every cell that stands within a halo of a changed one are routed
-  # again too.
-  set halo [ord::microns_to_dbu $eco_neighbour_halo]
-  set bin [ord::microns_to_dbu 2.0]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      dict lappend bins "$x [expr {[$box yMin] / $bin}]" $inst
+  # The router found no access point on pins near changed cells whose old wires it kept
+  # (DRT-1231: window.entry[56]_reg/SI in the tile's first route ECO, and
+  # g_port[1].u_capture_slice.out_data[24]_reg/SE in the cluster's, both in the third
+  # pass, also with the nets of cells within 0.5 um routed again). Every signal net is
+  # therefore routed again from its guide, which takes about the route stage's time.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
-  set neighbours 0
-  set neighbour_nets 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-      for {set by [expr {($y0 - $bin) / $bin}]} {$by <= $y1 / $bin} {incr by} {
-        if {![dict exists $bins "$bx $by"]} continue
-        foreach other [dict get $bins "$bx $by"] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0
-              || [$other_box yMin] > $y1} continue
-          if {[$other getMaster] ne "NULL" && ![[$other getMaster] isCore]} continue
-          incr neighbours
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [dict exists $nets [$net getName]]} continue
-            dict set nets [$net getName] 1
-            incr neighbour_nets
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-              odb::dbWire_destroy $wire
-            }
-          }
-        }
-      }
-    }
-  }
-  utl::info FLW 75 "$neighbour_nets more nets of cells within $eco_neighbour_halo um of a changed cell routed again"
+  utl::info FLW 75 "$rerouted more nets routed again from their guides"
   check_placement -verbose
   global_connect
   # The incremental router works on the routed database, whose detailed wires take up

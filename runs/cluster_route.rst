@@ -229,3 +229,134 @@ Not done
 The route ECO did not reach its end. The tile's sign-off run was not repeated on
 its current GDS, so the cluster's power-virus power and IR and its levels check
 wait on it.
+
+Run 3: the cluster on the run F tile
+====================================
+
+The build folder was lost with its machine, and both levels were built again from the
+committed files. The cluster was built on the run F tile's views with ``make finish
+LEVEL=tre_cluster THREADS=8``, with the global-route repair margins that run F
+introduced (25% slew and capacitance, 40 ps setup). The tile's outline grew to
+132.84 x 66.42 um, so the die became 583.254 x 156.6 um with 8.42 um channels. The
+bump sources that ``flow/tre_cluster/ir_early.tcl`` generated for it equal the
+committed ones, since no bump moved.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures (the flow's own timing, estimated wires)
+   * - clock tree
+     - 1,169 hold buffers; setup +20.2 ps at SS, hold +10.0 ps at FF
+   * - global route
+     - no overflow (M4 26.6%, M2 22.4%); the repair mended 90 slew misses against the
+       tightened limit (95 buffers), worked 300 setup endpoints and put in 118 hold
+       buffers; setup +29.6 ps (a tile's status output to a status counter, where the
+       repair has no move left), hold +9.2 ps; 80.17% of the core
+   * - detailed route
+     - 6,236, 882, 515, 29, 18, 18, 12, 12, 12, 12, 0 markers after passes 0 to 10, in
+       37 minutes at eight threads
+
+The four M4.S.2 markers at the west edge
+----------------------------------------
+
+A sign-off ``--only drc`` run on this layout found eight edges of M4.S.2 in four
+places::
+
+    fail rule/M4.S.2: 8 of 'Min. horizontal spacing between M4 : 40nm' at (0.50, 70.47)
+    in tre_cluster, (0.52, 70.47) in tre_cluster, (0.50, 79.11) in tre_cluster and 5 more
+
+Each lies between the tip of a west pin (``hresp``, ``hwdata[12]``, ``hwdata[13]``,
+``hwdata[28]``, 0.5 um long on M4) and an M4 pad of the via stack that joins the west
+block's first VSS strap on M5 (x 0.51 to 0.63 um) to a VSS rail, 18 nm further on the
+same track. The pin placement keeps clear of the straps but not of their via pads, and
+the router's rules do not hold the 40 nm tip spacing. The finish stage now ends such a
+pin 40 nm before the pad (``flow/tre_cluster/finish_post.tcl``, four pins at 0.478 um).
+Each of the four nets leaves its pin at x 0.045 um, so its wires are unchanged.
+
+Recorded sign-off run
+---------------------
+
+``signoff run signoff/tre_cluster.toml --record -j 6`` on run 3 as routed, with the
+shortened pins: SIGNOFF OPEN, 27 checks pass; open are slack and electrical. drc,
+lvs and levels pass, so the tile's GDS in the cluster is the one that its own PASS run
+judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 2
+     - run 3
+   * - setup, func, SS / TT / FF
+     - -29.4 / +131.5 / +218.5 ps
+     - +1.8 / +163.5 / +248.2 ps
+   * - setup, shift, SS
+     - -22.1 ps
+     - +154.3 ps
+   * - hold, SS / TT / FF
+     - +18.6 / +8.8 / +0.3 ps
+     - +14.8 / +3.0 / -5.5 ps
+   * - pins over the 320 ps slew limit at SS
+     - 24 (worst 470 ps)
+     - 4 (worst 333.8 ps)
+   * - GDS rule markers judged
+     - 6
+     - 0
+   * - power, power-virus workload
+     - 11.0 mW (tiles at 0 mW)
+     - 104.1 mW, 93.1 mW of it in the tiles
+   * - static IR drop at the bumps
+     - 0.37% (tiles at 0 mW)
+     - 0.77% (5.42 mV)
+   * - register skew of the top
+     - 56.6 ps
+     - 62.1 ps
+   * - cells of the top
+     - 14,553
+     - 14,434
+
+The setup margin at global route took the reset fan-out and the AHB request-data
+crossing from -29.4 and -22.1 ps to +1.8 ps (the reset synchronizer to status
+counter 1022) and +154.3 ps.
+The hold miss is at FF on 14 capture-data inputs to port 2's capture-slice registers::
+
+    fail hold/func/FF: -0.005476 ns (at least 0), cap_data[68] to
+    g_port[2].u_capture_slice.spare_data[4]_reg/D; 14 of 6901 endpoints miss
+
+The input delay counts from the mean arrival of the port registers, and these
+registers are clocked 44 ps after the reference register at FF, so the path needs
+more delay than the flow's hold margin gave it on estimated wires (+9.2 ps at global
+route). The four slew misses are a status-block input (333.8 ps) and the result port
+``res_data[114]`` (321.9 ps).
+
+The project's own checks on run 3:
+
+- ``scripts/scan_shift.sh --level tre_cluster`` on both final netlists: nine chains
+  pass (4,172 flops in chains 0 and 2 to 7, 4,170 in chain 1, 101 in chain 8; 33,475
+  in all; 21 minutes).
+- ``make layout-targets``: passes (no SLVT cell, channels 8.42 um).
+- ``make ir-sustained`` then ``make ir-table``: the tile's sustained run gives 12.5 mW
+  and 0.27%, the cluster's 112.4 mW and 0.83%. The table passes, at most 1.04% (VSS,
+  g_tile[3]) under the power-virus workload and 1.10% under the sustained one, against
+  2.4%, with the tiles' power now counted.
+
+Route ECO on run 3
+------------------
+
+``make finish LEVEL=tre_cluster ECO_REPAIR=1`` on run 3 (in a folder of its own)
+repaired on the extracted layout: 42 slew misses against the 25% margin (7 buffers, 2
+cells resized) and 82 hold endpoints (76 buffers), 85 cells changed. Its detailed
+route, with the nets of cells within 0.5 um routed again, reached 3,407 and 514
+markers after passes 0 and 1 and stopped in pass 2::
+
+    [ERROR DRT-1231] Pin g_port\[1\].u_capture_slice.out_data\[24\]_reg/SE does not have access point
+
+The retry that should route that pin's net again did not find the pin name in the
+stage's log, which the router had not yet written out; the ECO now reads it from the
+router's messages. A second run stopped at the same pin. The ECO now routes every
+signal net again from its guide.
+

@@ -150,3 +150,13 @@ Rows that reached sign-off give the figures of its recorded run.
      - 0
      - 4,381.9 um2 of cells at sign-off, 51.69% of the core
      - ``tile_route``
+   * - cluster run 3, on the run F tile
+     - cluster
+     - GDS and sign-off, OPEN
+     - +1.8 ps
+     - 0
+     - -5.5 ps
+     - 0
+     - 0
+     - 14,434 cells of the top, 80.17% of the core with the tiles
+     - ``cluster_route``

@@ -19,35 +19,36 @@ verdicts below; every miss is listed in `signoff/pending`.
 | level | layout | verdict | open checks | run |
 |---|---|---|---|---|
 | tile | run F: no router markers, 51.69% utilization | **PASS**, 26 checks pass | none | `tile_route` run F |
-| cluster | run 2, on the run E tile's views: no router markers, lvs clean | OPEN, 25 checks pass | drc (6 M4.S.2 markers at the west edge), slack (setup -29.4 ps func, -22.1 ps shift, at SS), electrical (24 slew misses at SS in the status block), levels (no tile run on the tile GDS as merged) | `cluster_route` run 2 |
+| cluster | run 3, on the run F tile's views: no router markers, drc and lvs clean | OPEN, 27 checks pass | slack (hold -5.5 ps at FF on 14 capture-data inputs), electrical (4 slew misses at SS, worst 333.8 ps) | `cluster_route` run 3 |
 
-The cluster and the committed flow now use the same tile, run E.
-A route ECO that repairs on the extracted routed database (`make eco ECO_REPAIR=1`)
-cleared the tile's slew misses and setup miss and the cluster's in its own timing, but
-its detailed route worked most of each layout again and neither run reached its end
-in this session; both layouts stand as routed (`tile_route`, `cluster_route`).
+Both levels were rebuilt from the committed files at these runs. The repair at global
+route now keeps a margin for the routed wires, which closed the tile and the cluster's
+setup. The cluster's last misses are a few picoseconds of hold at FF and four pins
+just over the slew limit, which the route ECO (`make eco ECO_REPAIR=1`) repairs on the
+extracted layout; its detailed route has not yet reached its end on run 3
+(`cluster_route`).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | tile: setup +11.2 ps at SS (run F); cluster: -29.4 ps in func (94 endpoints, reset fan-out) and -22.1 ps in shift (1 endpoint) | sign-off, `tile_route` run E, `cluster_route` run 2 |
-| hold | 8 ps uncertainty | tile +6.5 ps at FF (run F); cluster flat +5.2 ps at FF | sign-off run E; `make flat-timing` on cluster run 2 |
+| core clock | 1.0 GHz at SS | tile: setup +11.2 ps at SS; cluster: +1.8 ps in func, +154.3 ps in shift; flat +0.3 ps in func | sign-off, `tile_route` run F, `cluster_route` run 3; `make flat-timing` |
+| hold | 8 ps uncertainty | tile +6.5 ps at FF; cluster -5.5 ps at FF (14 inputs); flat -0.8 ps at FF (one status counter bit) | sign-off, run F and run 3; `make flat-timing` on run 3 |
 | tile size | about 26,000 instances | 29,119 placed cells in the final tile | sign-off, `tile_route` run F |
 | tile outline | 2:1 at 52% | 132.84 x 66.42 um, 51.69% in the final tile | `make layout-targets`, run F |
 | SLVT share | at most 25% per level | 0% in the tile and in the top | `make layout-targets` |
 | skew in a tile | 80 ps | 29.1 ps at the tile's registers (sign-off, not flat) | `tile_route` run F |
-| skew across the cluster | 100 ps | 72.1 ps at SS and 57.8 ps at FF, flat over 33,374 registers; 31.6 ps in each tile | `make flat-timing`, `cluster_route` run 2 |
-| top's own size | about 14,000 instances | 14,553 placed cells | `cluster_route` run 2 |
+| skew across the cluster | 100 ps | 72.6 ps at SS and 56.7 ps at FF, flat over 33,374 registers; 29.1 ps in each tile | `make flat-timing`, `cluster_route` run 3 |
+| top's own size | about 14,000 instances | 14,434 placed cells | `cluster_route` run 3 |
 | throughput per tile | 4 gates, 1 row, 1 word per cycle | 4, 1, 1 | bench `test=sustained` in sign-off |
 | latency, tile port to tile port | at most 5 cycles | 4 | bench `test=sustained` in sign-off |
 | mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; cluster 30 of 30 and 20 of 20 | tile: `signoff run signoff/tre_tile.toml --only mutants -j 3`; cluster: `signoff run signoff/tre_cluster.toml --only lock,design,bench,coverage,mutants -j 3` |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| static IR drop | 3% at 1.25 times power-virus power (2.4% per cell at the power) | tile 0.27% over its pins (run F); cluster run 2 0.36% at the bumps but without the tiles' power (see open items); per-instance table: sustained workload at most 1.08%, power-virus rows without the tiles' power | sign-off, `make ir-sustained`, `make ir-table` |
-| power | power-virus workload | tile 11.6 mW (run F); cluster 102.7 mW on the run D tile; sustained: tile 12.4 mW, cluster 111.4 mW | sign-off, `make ir-sustained` |
+| static IR drop | 3% at 1.25 times power-virus power (2.4% per cell at the power) | tile 0.27% over its pins (run F); cluster 0.77% at the bumps (run 3); per-instance table at most 1.04% under the power-virus workload and 1.10% under the sustained one | sign-off, `make ir-sustained`, `make ir-table` |
+| power | power-virus workload | tile 11.6 mW (run F); cluster 104.1 mW, 93.1 mW of it in the tiles (run 3); sustained: tile 12.5 mW, cluster 112.4 mW | sign-off, `make ir-sustained` |
 | spine routing | no overflow | global route overflow 0, no router markers | `cluster_route` |
-| flat timing, both modes | closed | cluster run 2: func setup -29.4 ps at SS (top), hold +5.2 ps at FF; shift setup -22.1 ps at SS | `make flat-timing`, `cluster_route` run 2 |
-| scan shift through every chain | passes on the final netlist | tile 1,928 and 1,928; cluster run 2: chains 0 to 7 of 4,170 to 4,172 and chain 8 of 101, 33,475 flops, pass | `tile_route`, `cluster_route` run 2 |
+| flat timing, both modes | closed | cluster run 3: setup +0.3 ps in func and +154.3 ps in shift at SS; hold -0.8 ps at FF in both modes | `make flat-timing`, `cluster_route` run 3 |
+| scan shift through every chain | passes on the final netlist | tile 1,928 and 1,928; cluster: chains 0 to 7 of 4,170 to 4,172 and chain 8 of 101, 33,475 flops, pass | `tile_route` run F, `cluster_route` run 3 |
 
 ## Layout of the repository
 
@@ -109,20 +110,20 @@ It takes hours and is not part of CI.
 ## Open items
 
 Every check that is not met yet is listed in `signoff/pending` with its reason.
-The tile's slew misses lie on crossbar inputs, driven by small inverters over 80 um,
-where the placement estimate reads a quarter less slew than the extracted wires. The
-cluster's setup misses are on the core reset synchronizer's fan-out and on the AHB
-request-data crossing. The route ECO repaired both in the flow's timing on the
-extracted wires, but was stopped in its detailed route (`ECO_REPAIR` is 0 by
-default); a repair with a slew margin before routing is the other way, not run.
-The tile's finish stage predates the copying of the DEF in `flow/gds.sh`: the tile
-has no block of its own, so its GDS was not affected by the link, but a rebuild
-streams it again.
-The cluster's recorded power-virus power and IR drop leave out the tiles: its
-sign-off run gave each tile 0 mW, since the tile's run E sign-off folder names a GDS
-that this session's finish rerun of the tile streamed again (and its verdict there is
-FAIL from pending rows that were out of date then). The tile's sign-off run must be
-repeated on its current GDS, then the cluster's.
+The cluster misses hold at FF by 5.5 ps on 14 capture-data inputs of port 2, whose
+registers are clocked 44 ps after the port registers' mean arrival that the input
+delay counts from, and flat timing finds one status counter bit 0.8 ps short of hold
+at FF. Four pins are over the 320 ps slew limit at SS by at most 14 ps.
+The route ECO repairs these on the extracted layout (85 cells), but its detailed route
+stopped twice on a pin without access point (DRT-1231) beside the changed cells; it
+now routes every signal net again from its guide, which has not yet been run to its end.
+The west pins of the cluster are placed clear of the supply straps but not of their
+via pads; the finish stage shortens the four pins that end too near a pad, where the
+pin placement itself should avoid those tracks.
+The bench's `test=reset_both` fails its own fill step ("the result ports did not fill
+with res_ready low") with the simulator seed 4, on the RTL before and after the latest
+bench change. Sign-off's bench and gate-level runs pass with the seeds they use, and the
+cause in the bench was not found.
 The cluster's bench catches every drawn mutant, 30 of 30 and 20 of 20 in control logic
 (`signoff run signoff/tre_cluster.toml --only lock,design,bench,coverage,mutants -j 3`).
 The last survivor was a lost reset of a tile's egress FIFO count (`fifo_count` in
