@@ -360,3 +360,29 @@ stage's log, which the router had not yet written out; the ECO now reads it from
 router's messages. A second run stopped at the same pin. The ECO now routes every
 signal net again from its guide.
 
+The third run, with every signal net routed again (15,010 nets beside the 169 of the
+changed cells), reached no markers after eleven passes (6,191, 945, 505, 27, 21, 21,
+12, 12, 12, 12, 0) in 39 minutes at eight threads. ``signoff run
+signoff/tre_cluster.toml --only slack,electrical`` on its finished layout::
+
+    OPEN  slack
+      fail setup/func/SS: -0.017598 ns (at least 0), u_reset_sync.reset_n_reg/QN to
+      u_status.counter[1022]_reg/D; 14 of 6888 endpoints miss
+      fail hold/func/FF: -0.003319 ns (at least 0), cap_data[67] to
+      g_port[2].u_capture_slice.spare_data[3]_reg/D; 7 of 6901 endpoints miss
+
+The slew misses were gone, but the new route took 19 ps from the reset fan-out's setup,
+and hold at the capture-data inputs stayed short although the ECO had repaired it with
+a 10 ps margin in its own timing. So the ECO's layout was not taken, and run 3 stands
+as routed.
+
+The flow's timing of the routed run 3 (``read_spef`` of the finish stage's parasitics,
+all corners in one session) reads that hold path at -1.0 ps at FF, where sign-off reads
+-5.5 ps. The capture register's clock arrives 4.7 ps later at sign-off, which times FF
+with minimum-RC parasitics, while the flow times every corner on one SPEF. The input
+delay's reference register also differs (``u_status.counter[259]_reg`` in the flow,
+``g_port[5].u_result_slice.spare_data[4]_reg`` at sign-off), at nearly the same arrival.
+Hold at FF in the flow is therefore a few picoseconds optimistic, on estimated and on
+extracted wires alike. Parasitics for each corner in the flow's timing, or a hold
+margin that covers the gap, is the next change; neither was run.
+
