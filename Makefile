@@ -199,9 +199,9 @@ ROUTE_PASSES = $(if $(DETAILED_ROUTE_ITERATIONS), passes $(DETAILED_ROUTE_ITERAT
 ECO_ROUTE_ITERATIONS ?= $(DETAILED_ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS
 # ECO_REPAIR=1 repairs on the extracted routed database and routes what changed. It is
-# off for both levels: its detailed route works most of each layout again, near the route
-# stage's own time. The tile meets its limits as routed; the cluster's attempt on run 3
-# stopped in the router (DRT-1231, runs/cluster_route.rst).
+# off for both levels: its detailed route works the whole layout again, near the route
+# stage's own time. The tile meets its limits as routed; on the cluster's run 3 it
+# cleared the slew misses but the new route lost 19 ps of setup (runs/cluster_route.rst).
 ECO_REPAIR ?= 0
 export ECO_REPAIR
 ECO_PASSES = $(if $(ECO_ROUTE_ITERATIONS), passes $(ECO_ROUTE_ITERATIONS)) repair $(ECO_REPAIR)

@@ -24,9 +24,8 @@ verdicts below; every miss is listed in `signoff/pending`.
 Both levels were rebuilt from the committed files at these runs. The repair at global
 route now keeps a margin for the routed wires, which closed the tile and the cluster's
 setup. The cluster's last misses are a few picoseconds of hold at FF and four pins
-just over the slew limit, which the route ECO (`make eco ECO_REPAIR=1`) repairs on the
-extracted layout; its detailed route has not yet reached its end on run 3
-(`cluster_route`).
+just over the slew limit. The route ECO (`make eco ECO_REPAIR=1`) cleared the slew
+misses but lost setup, and was not taken (`cluster_route` run 3).
 
 ## Targets and results
 
@@ -114,9 +113,13 @@ The cluster misses hold at FF by 5.5 ps on 14 capture-data inputs of port 2, who
 registers are clocked 44 ps after the port registers' mean arrival that the input
 delay counts from, and flat timing finds one status counter bit 0.8 ps short of hold
 at FF. Four pins are over the 320 ps slew limit at SS by at most 14 ps.
-The route ECO repairs these on the extracted layout (85 cells), but its detailed route
-stopped twice on a pin without access point (DRT-1231) beside the changed cells; it
-now routes every signal net again from its guide, which has not yet been run to its end.
+The route ECO repaired these on the extracted layout (85 cells). Its detailed route
+stopped twice on a pin without access point (DRT-1231) beside the changed cells, and
+with every signal net routed again it reached no markers, but sign-off then found setup
+-17.6 ps on the reset fan-out and hold still -3.3 ps, so run 3 stands as routed and
+`ECO_REPAIR` stays 0. The flow times every corner on one set of parasitics and reads
+hold at FF a few picoseconds better than sign-off, which times FF on minimum RC
+(`cluster_route` run 3).
 The west pins of the cluster are placed clear of the supply straps but not of their
 via pads; the finish stage shortens the four pins that end too near a pad, where the
 pin placement itself should avoid those tracks.
