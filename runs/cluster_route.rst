@@ -378,11 +378,13 @@ as routed.
 
 The flow's timing of the routed run 3 (``read_spef`` of the finish stage's parasitics,
 all corners in one session) reads that hold path at -1.0 ps at FF, where sign-off reads
--5.5 ps. The capture register's clock arrives 4.7 ps later at sign-off, which times FF
-with minimum-RC parasitics, while the flow times every corner on one SPEF. The input
-delay's reference register also differs (``u_status.counter[259]_reg`` in the flow,
-``g_port[5].u_result_slice.spare_data[4]_reg`` at sign-off), at nearly the same arrival.
-Hold at FF in the flow is therefore a few picoseconds optimistic, on estimated and on
-extracted wires alike. Parasitics for each corner in the flow's timing, or a hold
-margin that covers the gap, is the next change; neither was run.
+-5.5 ps. With sign-off's own FF parasitics read instead, the flow's session still reads
+-1.0 ps, so the gap is not in the extraction. The capture register's clock arrives
+4.7 ps later at sign-off (315.8 against 311.1 ps), the difference growing a picosecond
+or two at each stage of the tree, and the input delay's reference register differs
+(``u_status.counter[259]_reg`` in the flow, ``g_port[5].u_result_slice.spare_data[4]_reg``
+at sign-off) at nearly the same arrival. Sign-off times one corner a session, the flow
+all three in one. The cause was not traced further. Hold at FF in the flow is thus a
+few picoseconds optimistic at these registers, and a hold margin that covers the gap,
+or the flow's hold timed with the FF corner alone, is the next change; neither was run.
 

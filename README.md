@@ -117,9 +117,9 @@ The route ECO repaired these on the extracted layout (85 cells). Its detailed ro
 stopped twice on a pin without access point (DRT-1231) beside the changed cells, and
 with every signal net routed again it reached no markers, but sign-off then found setup
 -17.6 ps on the reset fan-out and hold still -3.3 ps, so run 3 stands as routed and
-`ECO_REPAIR` stays 0. The flow times every corner on one set of parasitics and reads
-hold at FF a few picoseconds better than sign-off, which times FF on minimum RC
-(`cluster_route` run 3).
+`ECO_REPAIR` stays 0. The flow's timing reads hold at these registers about 4.5 ps better
+than sign-off's, on the same parasitics; the cause was not traced (`cluster_route`
+run 3).
 The west pins of the cluster are placed clear of the supply straps but not of their
 via pads; the finish stage shortens the four pins that end too near a pad, where the
 pin placement itself should avoid those tracks.
