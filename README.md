@@ -21,7 +21,7 @@ verdicts below; every miss is listed in `signoff/pending`.
 | tile | run F: no router markers, 51.69% utilization | **PASS**, 26 checks pass | none | `tile_route` run F |
 | cluster | run 3, on the run F tile's views: no router markers, drc and lvs clean | OPEN, 27 checks pass | slack (hold -5.5 ps at FF on 14 capture-data inputs), electrical (4 slew misses at SS, worst 333.8 ps) | `cluster_route` run 3 |
 
-Both levels were rebuilt from the committed files at these runs. The repair at global
+Both levels were rebuilt from the committed files for these runs (the tile's flow at commit 7f28465, the cluster's at 45d784d). The repair at global
 route now keeps a margin for the routed wires, which closed the tile and the cluster's
 setup. The cluster's last misses are a few picoseconds of hold at FF and four pins
 just over the slew limit. The route ECO (`make eco ECO_REPAIR=1`) cleared the slew
