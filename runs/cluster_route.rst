@@ -388,3 +388,28 @@ all three in one. The cause was not traced further. Hold at FF in the flow is th
 few picoseconds optimistic at these registers, and a hold margin that covers the gap,
 or the flow's hold timed with the FF corner alone, is the next change; neither was run.
 
+Trial: a 20 ps hold margin at global route
+------------------------------------------
+
+A trial build of the cluster with one change to the committed flow, a hold margin of
+20 ps instead of 10 ps in the global-route repair (``repair_timing -hold`` in
+``flow/grt.tcl``, the cluster only), ran to GDS in a folder of its own at eight
+threads. The change is not committed, because run 3 is the layout of record.
+Global route inserted 546 hold buffers on 1,908 endpoints and ended at setup
++37.3 ps and hold +8.7 ps in the flow's timing (the capture-data inputs of port 0
+short of the margin), 80.30% of the core. Detailed route reached no markers after
+twelve passes. ``signoff run --only slack,electrical`` on its finished layout::
+
+    fail slew/func/SS: 2 pins over; worst u_status._07752_/B1 0.3348 ns (at most 0.32),
+    res_data[114] 0.3234 ns (at most 0.32)
+    fail setup/func/SS: -0.007169 ns (at least 0), u_reset_sync.reset_n_reg/QN to
+    u_status.counter[1022]_reg/D; 1 of 6888 endpoints miss
+    figures: period_ns=1 setup_slack_ns=-0.007169 hold_slack_ns=0.000394
+
+Hold is met at every corner (+0.4 ps at FF), so the margin covers the gap. The reset
+fan-out to status counter 1022 moves between +1.8 and -17.6 ps from one route to the
+next, and the same two slew pins (a status-block input and the result port
+``res_data[114]``) stay over the limit in every route. Both need a change of their own
+(the reset fan-out's buffering and these two drivers) before the margin is committed.
+The trial was not signed off as a whole.
+
