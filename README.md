@@ -119,7 +119,9 @@ with every signal net routed again it reached no markers, but sign-off then foun
 -17.6 ps on the reset fan-out and hold still -3.3 ps, so run 3 stands as routed and
 `ECO_REPAIR` stays 0. The flow's timing reads hold at these registers about 4.5 ps better
 than sign-off's, on the same parasitics; the cause was not traced (`cluster_route`
-run 3).
+run 3). A trial with a 20 ps hold margin at global route met hold (+0.4 ps at FF) but
+missed setup by 7.2 ps on the reset fan-out, which moves by up to 19 ps between
+routes, and kept two of the slew misses; it is not committed (`cluster_route`).
 The west pins of the cluster are placed clear of the supply straps but not of their
 via pads; the finish stage shortens the four pins that end too near a pad, where the
 pin placement itself should avoid those tracks.
