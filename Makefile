@@ -31,7 +31,7 @@ CTS_INPUTS = $(wildcard flow/$(LEVEL)/cts_*.tcl) flow/cts.tcl $(LIBRARY) flow/$(
 GRT_INPUTS = $(wildcard flow/$(LEVEL)/grt_*.tcl) flow/grt.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/route.tcl \
   sdc/$(LEVEL).func.sdc
 ROUTE_INPUTS = $(wildcard flow/$(LEVEL)/route_*.tcl) flow/route.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl sdc/$(LEVEL).func.sdc
-ECO_INPUTS = flow/route_eco.tcl flow/extract.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/eco.tcl sdc/$(LEVEL).func.sdc
+ECO_INPUTS = flow/route_eco.tcl flow/extract.tcl flow/lib/names.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/eco.tcl sdc/$(LEVEL).func.sdc
 CHECK_INPUTS = flow/check.tcl scripts/check_floorplan.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl \
   sdc/$(LEVEL).func.sdc sdc/$(LEVEL).shift.sdc
 
@@ -219,7 +219,7 @@ route: grt
 
 # fill, database, netlist, abstract and parasitics; then GDS, and a timing view of each
 # corner, each in a session of its own
-FINISH_INPUTS = flow/finish.tcl flow/gds.sh flow/views.tcl flow/gds_image.py $(LIBRARY) \
+FINISH_INPUTS = flow/finish.tcl flow/lib/names.tcl flow/gds.sh flow/views.tcl flow/gds_image.py $(LIBRARY) \
   flow/$(LEVEL)/setup.tcl sdc/$(LEVEL).func.sdc $(BLOCK_VIEWS) $(FINISH_POST)
 # a level's own changes to the final database, before the GDS is streamed
 FINISH_POST = $(wildcard flow/$(LEVEL)/finish_post.tcl)

@@ -1,5 +1,6 @@
 source flow/lib/openroad.tcl
 source flow/$level/setup.tcl
+source flow/lib/names.tcl
 
 read_stage $build_dir/5_eco.odb func 1
 
@@ -15,18 +16,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Verilog keeps instances and nets in one name space, and the cluster's clock buffers
-# carry the names of the nets that they drive
+# instances that share a net's name (flow/lib/names.tcl)
 set block [ord::get_db_block]
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_cell
-    incr renamed
-  }
-}
-utl::info FLW 80 "$renamed instances renamed apart from nets of the same name"
+rename_apart_from_nets
 
 # the database and the DEF come before extraction, which drops the router's patches
 write_db $build_dir/6_final.odb

@@ -1,8 +1,10 @@
 source flow/lib/openroad.tcl
 source flow/$level/setup.tcl
 source flow/$level/eco.tcl
+source flow/lib/names.tcl
 
 read_stage $build_dir/5_route.odb func 1
+rename_apart_from_nets
 # the slew and capacitance margin of the repair, in percent (see repair_design below), and
 # the setup margin in ps
 set eco_slew_margin 25

@@ -59,9 +59,12 @@ foreach net $trunk_nets {
 }
 set trunk_nets [lmap net $trunk_nets { expr {$net in $feeding ? [continue] : $net} }]
 
+# The cell takes a name apart from its output net's: the final netlist's writer renames a
+# cell that shares its net's name (FLW-0080), and a route ECO's parasitics, extracted
+# before that, then name pins that the database no longer has (STA-1652).
 proc trunk_buffer {name x y input} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] ${name}_cell]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block $name]
