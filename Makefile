@@ -198,11 +198,11 @@ ROUTE_PASSES = $(if $(DETAILED_ROUTE_ITERATIONS), passes $(DETAILED_ROUTE_ITERAT
 # ECO_ROUTE_ITERATIONS caps the route ECO's passes alike; it defaults to the same cap
 ECO_ROUTE_ITERATIONS ?= $(DETAILED_ROUTE_ITERATIONS)
 export ECO_ROUTE_ITERATIONS
-# ECO_REPAIR=1 repairs on the extracted routed database and routes what changed. It is
-# off for both levels: its detailed route works the whole layout again, near the route
-# stage's own time. The tile meets its limits as routed; on the cluster's run 3 it
-# cleared the slew misses but the new route lost 19 ps of setup (runs/cluster_route.rst).
-ECO_REPAIR ?= 0
+# ECO_REPAIR=1 repairs on the extracted routed database and routes what changed. Its
+# detailed route works the whole layout again, near the route stage's own time. It is on
+# for the cluster, whose run 5 left one slew pin as routed and met every limit after the
+# ECO; the tile meets its limits as routed and keeps it off (runs/cluster_route.rst).
+ECO_REPAIR ?= $(if $(filter tre_cluster,$(LEVEL)),1,0)
 export ECO_REPAIR
 ECO_PASSES = $(if $(ECO_ROUTE_ITERATIONS), passes $(ECO_ROUTE_ITERATIONS)) repair $(ECO_REPAIR)
 

@@ -605,3 +605,123 @@ could not map their pins (``STA-1652``), so it timed those nets without parasiti
 Neither run 4 nor its ECO was recorded. Run 3 stays the cluster's recorded run, and the
 pending rows still describe it. Flat timing, scan shift, IR, drc and lvs were not run
 on run 4 or on its ECO.
+
+Run 5: M7 free for the south nets, and the ECO's names
+======================================================
+
+Diagnosis
+---------
+
+Run 4's slew misses came from the route, not the drivers. ``res_data[14]`` (381.6 ps
+after the ECO) runs from its buffer at (57.3, 69.4) um in the spine to its port at
+x = 57.3 um on the south edge, yet its routed wire went 15.6 um west on M6, 15.5 um on
+M4 along the south channel to x = 26.1 um, up the west side of tile 0 on M3 for 68 um,
+and back east on M2 in the spine: 136.5 um, 72.4 um of it on M3, 27.2 fF of wire, and
+100.7 ps from the buffer's output (270.6 ps) to the port (381.6 ps). ``res_data[100]``,
+70 um long on M7, had 8.2 fF and 109.8 ps at its port. The global route's guides
+already held these detours; they were not the detailed router's.
+
+Over the bottom tiles M7 is the only layer that a south port's net can take north, and
+the global router kept 25% of it back, on top of the 29% that the supply straps take.
+A script (global route again on run 4's database, counting the south nets over the
+tiles that have more than 10 um of M3 or M5 guides below the spine) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route on run 4's database
+     - south nets over the tiles that detour (of 635)
+     - their M3 and M5 below the spine
+   * - as run 4 (0.25 on M2 to M7)
+     - 225
+     - 16,385 um
+   * - M7 at 0
+     - 93
+     - 6,749 um
+
+Placing the south pins 0.6 um from the straps in place of 0.3 um gained nothing. A
+first count over all 706 south nets, the ones beside the tiles included, gave 271 as
+run 4, 258 with the pins at 0.6 um, 139 with M7 at 0 and 153 with both. Most of
+the nets that still detour with M7 at 0 are capture-data and instruction inputs whose
+buffers stand a few micrometres along the spine, where the channel route is no longer
+than the straight one.
+
+Changes
+-------
+
+- ``flow/tre_cluster/route.tcl``: the global router keeps no M7 capacity back (0.25 on
+  M2 to M6 as before). The placement reads the same adjustments, so the cluster ran again
+  from placement.
+- ``flow/tre_cluster/place_trunk.tcl``: each trunk buffer takes the name of its net with
+  ``_cell``.
+- ``flow/lib/names.tcl``: the route ECO's extraction and the ECO itself rename every
+  instance that shares a net's name, as finish does. On run 4's ECO and on the first try
+  of the ECO on run 5 the extracted parasitics of the 35 clock trunk, tile, sector,
+  gate and register buffers' nets could not be mapped (``STA-1652``, over 1,000
+  warnings), so the ECO timed the clock without its wires and found 2 hold endpoints;
+  with the names apart it reads every net and found 33.
+
+Run 5
+-----
+
+``make finish LEVEL=tre_cluster THREADS=8`` at commit 0f6748a, from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures (the flow's own timing, estimated wires)
+   * - placement
+     - nine trunks (``FLW-0094``); setup +3.0 ps at SS with ideal clocks
+   * - clock tree
+     - 1,170 hold buffers; setup +19.8 ps at SS, hold +10.0 ps at FF
+   * - global route
+     - no overflow (M4 26.3%, M2 23.3%, M7 9.2%); 162 buffers for slew, 1,550 hold
+       buffers; setup +60.1 ps (``u_ahb_slave.req_index[2]_reg`` to
+       ``u_core_port.ack_rdata[7]_reg``), hold +3.1 ps (``cap_data[195]``); 141 SLVT
+       cells (0.87%), 80.35% of the core; 65 of the 635 south nets over the tiles
+       detour (the guides of the stage's own database)
+   * - detailed route
+     - 6,214, 917, 473, 33, 14, 14, 1, 1, 1, 1, 0 markers after passes 0 to 10, in
+       38.5 minutes at eight threads
+
+``signoff run signoff/tre_cluster.toml --only slack,electrical -j 6`` on the finished
+layout::
+
+    FAIL  slack        30 of 31 items passed, 39 s
+          fail pending/*: nothing fails under the pending row tre_cluster:slack: remove the row
+    OPEN  electrical   11 of 13 items passed, 39 s
+          fail slew/func/SS: 1 pins over; worst u_status._06927_/C 0.3291 ns (at most 0.32)
+          fail slew/shift/SS: 1 pins over; worst u_status._06927_/C 0.3291 ns (at most 0.32)
+    figures: period_ns=1 setup_slack_ns=0.048508 hold_slack_ns=0.004753
+
+Every setup and hold item passes: setup +48.5 ps at SS (the reset to
+``u_status.error[25]_reg``), hold +4.8 ps at FF (``cap_data[139]``). No result output
+is over the slew limit. The one slew pin is a status read-back net
+(``u_status._03006_``) that an ``OA21x2`` drives 141 um along the spine, 40.3 fF of wire.
+A whole ``signoff run`` on run 5 without ``--record`` passed 27 checks, drc (3 of 3)
+and lvs (7 of 7) among them; it failed slack on the pending row, left electrical open
+on that pin, and failed record because the figures differ from run 3's.
+
+Route ECO on run 5
+------------------
+
+``make finish LEVEL=tre_cluster THREADS=8 ECO_REPAIR=1`` on run 5's routed database
+(``ECO_REPAIR`` is now 1 by default for the cluster). The ECO's extraction mapped every
+net (no ``STA-1652``; 35 instances renamed, ``FLW-0080``). On those parasitics it found
+9 slew misses and mended them with 4 buffers, no setup miss, and 33 hold endpoints under
+its 10 ps margin (worst +1.4 ps at ``g_port[4].u_capture_slice.spare_data[11]_reg``),
+mended with 22 hold buffers. It then routed every signal net again: 6,104, 888, 486, 27,
+13, 13, 1, 1, 1, 1, 0 markers after passes 0 to 10, 40 minutes at eight threads, 42
+minutes for the stage. ``signoff run signoff/tre_cluster.toml --only slack,electrical
+-j 8`` on the finished layout, with the pending rows of run 3 still standing::
+
+    FAIL  electrical   13 of 14 items passed, 34 s
+          fail pending/*: nothing fails under the pending row tre_cluster:electrical: remove the row
+    FAIL  slack        30 of 31 items passed, 34 s
+          fail pending/*: nothing fails under the pending row tre_cluster:slack: remove the row
+    figures: period_ns=1 setup_slack_ns=0.050397 hold_slack_ns=0.011262
+
+Every slack and electrical item passes in both modes at all three corners: setup
++50.4 ps at SS, hold +11.3 ps, and no pin over the slew or capacitance limits. Both
+checks fail only on the pending rows, which describe run 3.
