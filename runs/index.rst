@@ -180,3 +180,23 @@ Rows that reached sign-off give the figures of its recorded run.
      - 0
      - 6 cells resized, 8 buffers and 6 hold buffers added
      - ``cluster_route``
+   * - cluster run 5, no global-route capacity kept back on M7
+     - cluster
+     - GDS, whole sign-off without ``--record``: 27 checks pass (drc, lvs, IR among them), slack FAIL on run 3's pending row, electrical OPEN (1 slew pin, 329.1 ps)
+     - +48.5 ps
+     - 0
+     - +4.8 ps
+     - 0
+     - 0 (router), drc 3 of 3
+     - 141 SLVT cells (0.87% of the top), 80.35% of the core at global route
+     - ``cluster_route``
+   * - cluster run 5 with the route ECO
+     - cluster
+     - GDS, sign-off slack and electrical only: every item passes
+     - +50.4 ps
+     - 0
+     - +11.3 ps
+     - 0
+     - 0
+     - 4 buffers and 22 hold buffers added
+     - ``cluster_route``

@@ -21,11 +21,13 @@ verdicts below; every miss is listed in `signoff/pending`.
 | tile | run F: no router markers, 51.69% utilization | **PASS**, 26 checks pass | none | `tile_route` run F |
 | cluster | run 3, on the run F tile's views: no router markers, drc and lvs clean | OPEN, 27 checks pass | slack (hold -5.5 ps at FF on 14 capture-data inputs), electrical (4 slew misses at SS, worst 333.8 ps) | `cluster_route` run 3 |
 
-Both levels were rebuilt from the committed files for these runs (the tile's flow at commit 7f28465, the cluster's at 45d784d). The repair at global
-route now keeps a margin for the routed wires, which closed the tile and the cluster's
-setup. The cluster's last misses are a few picoseconds of hold at FF and four pins
-just over the slew limit. The route ECO (`make eco ECO_REPAIR=1`) cleared the slew
-misses but lost setup, and was not taken (`cluster_route` run 3).
+Both levels were rebuilt from the committed files for these runs (the tile's flow at commit 7f28465, the cluster's at 45d784d).
+The cluster's newest layout, run 5 with its route ECO (`make finish LEVEL=tre_cluster
+THREADS=8`, flow at commit 0f6748a, `ECO_REPAIR` now on for the cluster), passes every
+slack and electrical item of `signoff run --only slack,electrical`: setup +50.4 ps at
+SS, hold +11.3 ps at FF, no slew or capacitance pin over its limit. Run 5 before the
+ECO passed 27 checks of a whole `signoff run`, drc and lvs among them. Run 5 is not
+recorded yet, so the table below still gives run 3's verdict (`cluster_route` run 5).
 
 ## Targets and results
 
@@ -109,6 +111,14 @@ It takes hours and is not part of CI.
 ## Open items
 
 Every check that is not met yet is listed in `signoff/pending` with its reason.
+Cluster run 5 with its route ECO meets every slack and electrical limit but was not
+recorded: the whole `signoff run --record`, flat timing, the sustained-workload IR and the
+per-instance IR table were not run on it, and scan shift was started on its netlist but
+not finished. Its pending rows `tre_cluster:slack` and `tre_cluster:electrical` describe
+run 3 and must go once run 5 is recorded. Run 5's diagnosis: the global router kept a
+quarter of M7 back, the only layer that crosses the bottom tiles, and sent a third of the
+south port nets around the tiles on M3, where 12 result outputs broke the slew limit on
+run 4's ECO; with M7 free, no result output misses.
 The recorded cluster run (run 3) misses hold at FF by 5.5 ps on 14 capture-data inputs
 of port 2, whose registers are clocked 44 ps after the port registers' mean arrival that
 the input delay counts from, and flat timing finds one status counter bit 0.8 ps short of
@@ -126,8 +136,12 @@ corner (+53.5 ps at SS, +1.6 ps at FF) and left 12 of those outputs over the lim
 (worst 381.6 ps). Run 4 and its ECO were judged by `signoff run --only
 slack,electrical` and not recorded.
 The flow's timing reads hold at the port inputs about 5 ps better than sign-off's, on the
-same parasitics; the cause was not traced. The route ECO routes every signal net again;
-on run 3 it lost setup (-17.6 ps), and `ECO_REPAIR` stays 0 until a recorded run takes it.
+same parasitics; the cause was not traced. The route ECO routes every signal net again
+(about 40 minutes); on run 3 it lost setup (-17.6 ps), on run 5 it gained 1.9 ps.
+Before commit 0f6748a the ECO's extraction could not map the nets of the 35 clock trunk
+and tap buffers, which share their nets' names until finish renames them (`STA-1652`),
+so run 4's ECO timed the clock without its wires; the ECO and its extraction now rename
+them first.
 The change to `flow/grt.tcl` (a level's own hold margin at global route) leaves the tile's
 stage hashes from global route on out of date; the tile sets no such margin, so its
 commands are unchanged, but it was not rebuilt to show that.
