@@ -142,9 +142,11 @@ Before commit 0f6748a the ECO's extraction could not map the nets of the 35 cloc
 and tap buffers, which share their nets' names until finish renames them (`STA-1652`),
 so run 4's ECO timed the clock without its wires; the ECO and its extraction now rename
 them first.
-The change to `flow/grt.tcl` (a level's own hold margin at global route) leaves the tile's
-stage hashes from global route on out of date; the tile sets no such margin, so its
-commands are unchanged, but it was not rebuilt to show that.
+The changes to `flow/grt.tcl` (a level's own hold margin at global route) and to the
+route ECO and finish stages (`flow/lib/names.tcl`, commit 0f6748a) leave the tile's stage
+hashes from global route on out of date. The tile sets no such margin, keeps the ECO's
+repair off, and its finish stage renamed no instance (`FLW-0080`) in run F, so its
+commands should give the same layout, but it was not rebuilt to show that.
 The west pins of the cluster are placed clear of the supply straps but not of their
 via pads; the finish stage shortens the four pins that end too near a pad, where the
 pin placement itself should avoid those tracks.
