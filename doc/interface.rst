@@ -23,6 +23,8 @@ All figures in cycles are ``clk`` cycles unless stated.
 ``WINDOW_DEPTH`` is the result-ring depth, a parameter of the tile package
 (``tre_pkg``) that is never overridden at instantiation.
 Its value is 15 and can be read in the ``ID`` register.
+The RTL that this document describes is frozen at commit ``8f6dc7a``; a later change
+needs a reason from a report, a review or a failing test.
 
 Instruction format
 ------------------

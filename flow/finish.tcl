@@ -29,6 +29,11 @@ write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
 # parasitics and the final timing
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+# Timing on the parasitics that extraction leaves in this session read the cluster's run 5
+# with its route ECO 118 ps too good in setup and 23 ps too bad in hold (+168.0 and -15.0 ps,
+# against +50.4 and +7.7 ps on the written SPEF, runs/cluster_route.rst); the report reads
+# the SPEF back, as sign-off and the route ECO do.
+read_spef $build_dir/6_final.spef
 report_area 6_final
 report_timing_summary 6_final
 report_clock_skew -setup > $reports_dir/6_final.skew.rpt

@@ -725,3 +725,86 @@ minutes for the stage. ``signoff run signoff/tre_cluster.toml --only slack,elect
 Every slack and electrical item passes in both modes at all three corners: setup
 +50.4 ps at SS, hold +11.3 ps, and no pin over the slew or capacitance limits. Both
 checks fail only on the pending rows, which describe run 3.
+
+Run 5 with its route ECO, recorded
+----------------------------------
+
+``signoff run signoff/tre_cluster.toml --record -j 6`` on the layout above (the tile of
+``tile_route`` run F), with the pending rows ``tre_cluster:slack`` and
+``tre_cluster:electrical`` of run 3 removed. The tool's lines, notes left out::
+
+    PASS  electrical   13 of 13 items passed, 85 s
+    PASS  slack        30 of 30 items passed, 86 s
+    PASS  clocks       16 of 16 items passed, 458 s
+    PASS  lvs          7 of 7 items passed, 488 s
+    PASS  ir           2 of 2 items passed, 521 s
+    PASS  mutants      2 of 2 items passed, 1251 s
+    PASS  drc          3 of 3 items passed, 2067 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=104.45 period_ns=1 setup_slack_ns=0.050397 hold_slack_ns=0.011262 ...
+    SIGNOFF PASS tre_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Worst slack of each mode and corner in that run (the ``slack`` items):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - SS
+     - +50.4 ps (``u_reset_sync.reset_n_reg`` to ``u_status.error[25]_reg``)
+     - +27.9 ps (``cap_data[182]``)
+   * - func
+     - TT
+     - +193.4 ps
+     - +19.2 ps
+   * - func
+     - FF
+     - +264.8 ps
+     - +11.3 ps (``cap_data[182]`` to ``g_port[5].u_capture_slice.spare_data[22]_reg``)
+   * - shift
+     - SS
+     - +91.8 ps (``u_ahb_slave.req_index[2]_reg`` to ``u_core_port.ack_rdata[5]_reg``)
+     - +27.9 ps
+   * - shift
+     - TT
+     - +473.8 ps
+     - +19.2 ps
+   * - shift
+     - FF
+     - +622.0 ps
+     - +11.3 ps
+
+Other items of the run: drc ran 258 rules with no marker; lvs found 0 shorts and 0 of
+16,967 nets open, 0 of 844 ports without a label; IR drop 0.77% on VDD and VSS (5.42 mV
+at ``g_tile[3].u_tile``, limit 1.4%); power 104.5 mW under the power-virus workload at
+TT; worst slew 315.4 ps at SS (``u_ingress.u_skid_gate.icg_sector0/SE``, limit 320 ps);
+port skew at most 21.4 ps on ``clk`` and 1.7 ps on ``hclk``; clock slew at most 45.5 ps.
+
+The project's own checks on the recorded run:
+
+- ``make flat-timing`` (both final netlists, each tile instance on the tile's SPEF):
+  func at SS setup +11.2 ps (inside tile 0, the tile's own worst path), shift at SS
+  +91.8 ps, hold +6.9 ps at FF in both modes (inside tile 0, ``decode.decode_tt[35]_reg`` to the scan
+  input of ``queue.entry[407]_reg``); skew 56.6 ps
+  at SS and 50.2 ps at FF over 33,374 ``clk`` registers (limit 100 ps), 29.1 ps at SS
+  and 23.2 ps at FF in each tile (limit 80 ps), 3.2 ps on ``hclk``. PASS in all four runs.
+- ``scripts/scan_shift.sh --level tre_cluster`` on both final netlists: chains 0 to 7 of
+  4,172 flops (chain 1 of 4,170), chain 8 of 101 (``hclk``), 33,475 flops on the chains
+  of 33,475 in the netlist, 4,427 cycles, PASS (1,269 s of simulation).
+- ``make layout-targets``: 141 SLVT of 16,270 standard cells in the top (0.87%), PASS;
+  the tile 0 of 29,119, 51.69% utilization, PASS.
+- ``make ir-sustained`` and ``make ir-table``: per tile instance, at most 1.04%
+  (``g_tile[3].u_tile``, VSS) under the power-virus workload and 1.10% under the sustained
+  one, PASS; the sustained workload draws 112.8 mW in the cluster and 12.5 mW in a tile.
+
+The finish stage's own timing summary of this layout read setup +168.0 ps and hold
+-15.0 ps (``reports/6_final.summary``), against sign-off's +50.4 and +11.3 ps. A session
+that reads the final database and extracts in memory reproduces those figures; the same
+session reading the written ``6_final.spef`` reads +50.4 ps and +7.7 ps. The finish stage
+now reads its SPEF back before it reports (``flow/finish.tcl``). The database, netlist,
+SPEF and GDS are written before the report, and the timing views in sessions of their own
+from the SPEF, so the change touches the report alone.

@@ -192,11 +192,11 @@ Rows that reached sign-off give the figures of its recorded run.
      - ``cluster_route``
    * - cluster run 5 with the route ECO
      - cluster
-     - GDS, sign-off slack and electrical only: every item passes
+     - GDS, recorded sign-off: SIGNOFF PASS, 29 checks; flat timing passes in both modes
      - +50.4 ps
      - 0
      - +11.3 ps
      - 0
      - 0
-     - 4 buffers and 22 hold buffers added
-     - ``cluster_route``
+     - 4 buffers and 22 hold buffers added; 16,270 standard cells in the top, 141 SLVT (0.87%)
+     - ``cluster_route``, the cluster's recorded run
