@@ -808,3 +808,9 @@ session reading the written ``6_final.spef`` reads +50.4 ps and +7.7 ps. The fin
 now reads its SPEF back before it reports (``flow/finish.tcl``). The database, netlist,
 SPEF and GDS are written before the report, and the timing views in sessions of their own
 from the SPEF, so the change touches the report alone.
+
+With the tile built again (``tile_route``, "Run F built again"), ``make finish
+LEVEL=tre_cluster THREADS=8`` at commit 2fc8f58 ran the finish stage alone on the
+recorded run's ECO database. Its database, DEF, netlist, abstract and timing views are
+byte-identical to the recorded ones, and its GDS differs only in the date records; its
+summary reads setup +50.4 ps at SS and hold +7.7 ps at FF.

@@ -324,3 +324,18 @@ What was not done
 
 The tile's route ECO on run E did not reach its end. Run F made it unnecessary, and
 it was not run on run F.
+
+Run F built again
+-----------------
+
+The flow changes after run F (a level's own hold margin at global route, the renaming
+of instances apart from their nets in the route ECO and finish stages, and the finish
+stage's report on its SPEF read back) left the tile's stage hashes from global route on
+out of date. ``make finish LEVEL=tre_tile THREADS=14`` at commit 2fc8f58, from run F's
+clock-tree database in a separate build folder, ran global route (113 s), detailed route
+(2,138 s, 0 markers), the route ECO with its repair off and finish. The global-route,
+routed, ECO and final databases, the DEF, the netlist, the abstract and the three timing
+views are byte-identical to run F's; the SPEF differs only in its date line and the GDS
+only in its date records. The finish stage's summary now reads setup +11.2 ps at SS and
+hold +5.7 ps at FF (sign-off: +11.2 and +6.5 ps). Run F's sign-off record stands for the
+committed flow.

@@ -22,6 +22,11 @@ The RTL is frozen at commit 8f6dc7a. `signoff/pending` is empty.
 
 The tile was built with the flow at commit 7f28465 (`THREADS=14`), the cluster with the
 flow at commit 0f6748a (`make finish LEVEL=tre_cluster THREADS=8`, route ECO on).
+Both were built again with the flow at commit 2fc8f58 (the tile from global route at
+`THREADS=14`, the cluster's finish stage at `THREADS=8`): the databases, DEF, netlists,
+abstracts and timing views are byte-identical to the recorded ones, and the GDS files
+differ only in their date records, so the signed-off layouts are those of the committed
+flow.
 
 ## Targets and results
 
@@ -110,11 +115,6 @@ It takes hours and is not part of CI.
 
 `signoff/pending` is empty: no sign-off item of either level is unmet. These remain:
 
-- **Tile stage hashes.** The changes to `flow/grt.tcl` (a level's own hold margin at
-  global route), to the route ECO and finish stages (`flow/lib/names.tcl`) and to
-  `flow/finish.tcl` (its report reads the SPEF back) came after run F, so the tile's
-  stage hashes from global route on are out of date, and `make signoff` rebuilds the tile
-  from global route.
 - **The route ECO's summary.** In the route ECO stage `report_area` rewrites
   `reports/5_route.summary` after `report_timing_summary` has written its slack lines
   there, so that file keeps only the area lines; the slacks stand in the stage's log.
@@ -122,7 +122,7 @@ It takes hours and is not part of CI.
   the flow's extraction read back) gives setup +48.5 ps at SS, as sign-off did on run 5,
   and hold +1.4 ps at FF against sign-off's +4.8 ps: the flow's extraction leaves a few
   picoseconds of hold pessimism at the port inputs, which the ECO's 10 ps hold margin
-  covers. Until this commit the finish stage timed on the parasitics that extraction left
+  covers. Before commit 2fc8f58 the finish stage timed on the parasitics that extraction left
   in its session, which read run 5's final layout 118 ps too good in setup and 23 ps too
   bad in hold (`cluster_route`, "Run 5 with its route ECO, recorded").
 - **West pins.** The west pins of the cluster are placed clear of the supply straps but
