@@ -30,8 +30,9 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
   # wire-load models (EST-0027).
   estimate_parasitics -placement
   read_spef $build_dir/5_route.spef
-  report_timing_summary 5_route
+  # report_area starts the summary file afresh, so it comes first
   report_area 5_route
+  report_timing_summary 5_route
 
   global_route -start_incremental
   # The nets that the repair changes are timed on estimated wires. On run E's tile the

@@ -814,3 +814,13 @@ LEVEL=tre_cluster THREADS=8`` at commit 2fc8f58 ran the finish stage alone on th
 recorded run's ECO database. Its database, DEF, netlist, abstract and timing views are
 byte-identical to the recorded ones, and its GDS differs only in the date records; its
 summary reads setup +50.4 ps at SS and hold +7.7 ps at FF.
+
+The route ECO stage kept only the area lines in ``reports/5_route.summary``, since
+``report_area`` starts the file afresh and ran after ``report_timing_summary``; it now runs
+first (``flow/route_eco.tcl``). ``make finish LEVEL=tre_cluster THREADS=8`` with that
+change ran the route ECO again (0 markers after its passes) and the finish stage in a
+separate build folder: the ECO and final databases, DEF, netlist, abstract and timing
+views are byte-identical to the recorded ones, and the GDS differs only in its date
+records. The ECO's summary of the routed layout reads setup +48.5 ps at SS (sign-off on
+run 5 as routed: +48.5 ps) and hold +1.4 ps at FF (sign-off: +4.8 ps). The tile's route
+ECO (repair off) and finish, run again with it, gave byte-identical results too.

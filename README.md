@@ -22,11 +22,11 @@ The RTL is frozen at commit 8f6dc7a. `signoff/pending` is empty.
 
 The tile was built with the flow at commit 7f28465 (`THREADS=14`), the cluster with the
 flow at commit 0f6748a (`make finish LEVEL=tre_cluster THREADS=8`, route ECO on).
-Both were built again with the flow at commit 2fc8f58 (the tile from global route at
-`THREADS=14`, the cluster's finish stage at `THREADS=8`): the databases, DEF, netlists,
-abstracts and timing views are byte-identical to the recorded ones, and the GDS files
-differ only in their date records, so the signed-off layouts are those of the committed
-flow.
+Both were built again with the committed flow (the tile from global route at
+`THREADS=14`, the cluster from its route ECO at `THREADS=8`, after the report fixes of
+commit 2fc8f58 and of the route ECO's summary): the databases, DEF, netlists, abstracts
+and timing views are byte-identical to the recorded ones, and the GDS files differ only in
+their date records, so the signed-off layouts are those of the committed flow.
 
 ## Targets and results
 
@@ -115,9 +115,6 @@ It takes hours and is not part of CI.
 
 `signoff/pending` is empty: no sign-off item of either level is unmet. These remain:
 
-- **The route ECO's summary.** In the route ECO stage `report_area` rewrites
-  `reports/5_route.summary` after `report_timing_summary` has written its slack lines
-  there, so that file keeps only the area lines; the slacks stand in the stage's log.
 - **Flow timing against sign-off.** The route ECO's view of run 5 (its routed database,
   the flow's extraction read back) gives setup +48.5 ps at SS, as sign-off did on run 5,
   and hold +1.4 ps at FF against sign-off's +4.8 ps: the flow's extraction leaves a few
