@@ -32,10 +32,11 @@ step() {
 # only SIGNOFF PASS signs a level off
 signoff_level() {
     local level=$1
-    signoff run "signoff/$level.toml" > "build/checks/signoff_$level.txt" 2>&1
+    signoff run "signoff/$level.toml" -j "$threads" > "build/checks/signoff_$level.txt" 2>&1
     local status=$?
     tail -n 40 "build/checks/signoff_$level.txt"
-    [ $status -eq 0 ] && [ "$(tail -n 1 "build/checks/signoff_$level.txt")" = "SIGNOFF PASS" ]
+    # the verdict line reads "SIGNOFF PASS LEVEL: ..."
+    [ $status -eq 0 ] && [[ "$(tail -n 1 "build/checks/signoff_$level.txt")" == "SIGNOFF PASS $level:"* ]]
 }
 
 step "tile to GDS" make finish LEVEL=tre_tile THREADS="$tile_threads"
