@@ -202,8 +202,10 @@ export ECO_ROUTE_ITERATIONS
 # detailed route works the whole layout again, near the route stage's own time. It is on
 # for the cluster, whose run 5 left one slew pin as routed and met every limit after the
 # ECO; the tile meets its limits as routed and keeps it off (runs/cluster_route.rst).
+# It is passed to the stage's command alone: exported, the default of the make that runs
+# 'make signoff' (LEVEL tre_tile, 0) reached the cluster's own make through the
+# environment and turned its repair off.
 ECO_REPAIR ?= $(if $(filter tre_cluster,$(LEVEL)),1,0)
-export ECO_REPAIR
 ECO_PASSES = $(if $(ECO_ROUTE_ITERATIONS), passes $(ECO_ROUTE_ITERATIONS)) repair $(ECO_REPAIR)
 
 cts: place
@@ -232,7 +234,7 @@ VIEW = LEVEL=$(LEVEL) TOP=$(TOP) BUILD_DIR=$(BUILD) VIEW_DB=$(BUILD)/6_final.odb
 # repair on extracted wires, and detailed routing of what it changed
 eco: route
 	$(call stage,5_eco,5_eco.odb,$(ECO_INPUTS),5_route,\
-	  $(if $(filter-out 0,$(ECO_REPAIR)),$(OPENROAD_RUN) flow/extract.tcl &&) $(OPENROAD_RUN) flow/route_eco.tcl,$(ECO_PASSES))
+	  $(if $(filter-out 0,$(ECO_REPAIR)),$(OPENROAD_RUN) flow/extract.tcl &&) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) flow/route_eco.tcl,$(ECO_PASSES))
 
 finish: eco
 	$(call stage,6_final,6_final.gds,$(FINISH_INPUTS),5_eco,\
