@@ -778,7 +778,9 @@ Worst slack of each mode and corner in that run (the ``slack`` items):
      - +622.0 ps
      - +11.3 ps
 
-Other items of the run: drc ran 258 rules with no marker; lvs found 0 shorts and 0 of
+Other items of the run: drc ran 258 rules with no judged marker on 189 of the die's 944
+windows, which the tool draws (``--seed`` draws others; 451,754 markers in 15 rules that
+stock blocks break too are not judged); lvs found 0 shorts and 0 of
 16,967 nets open, 0 of 844 ports without a label; IR drop 0.77% on VDD and VSS (5.42 mV
 at ``g_tile[3].u_tile``, limit 1.4%); power 104.5 mW under the power-virus workload at
 TT; worst slew 315.4 ps at SS (``u_ingress.u_skid_gate.icg_sector0/SE``, limit 320 ps);
@@ -824,3 +826,20 @@ views are byte-identical to the recorded ones, and the GDS differs only in its d
 records. The ECO's summary of the routed layout reads setup +48.5 ps at SS (sign-off on
 run 5 as routed: +48.5 ps) and hold +1.4 ps at FF (sign-off: +4.8 ps). The tile's route
 ECO (repair off) and finish, run again with it, gave byte-identical results too.
+
+``make signoff``
+----------------
+
+``make signoff THREADS=12`` at commit 2852553 on the built layouts (every stage of both
+levels up to date): the tool's verdicts, with the record compared this time::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS tre_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS tre_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's steps after them: four-state reset check, scan shift of the tile (55 s)
+and of the cluster (1,195 s), flat timing and skew (623 s, the figures above), layout
+targets, power and IR under the sustained workload, and the per-instance IR table.
+
+The script ended ``signoff: 11 passed, 0 failed`` (about 72 minutes).

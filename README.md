@@ -52,7 +52,7 @@ ECO) and from the project's own checks run on them.
 | spine routing | no overflow | global route overflow 0, no router markers | `cluster_route` run 5 |
 | flat timing, both modes | closed | PASS at SS and FF in func and shift (figures above) | `make flat-timing`, run 5 |
 | scan shift through every chain | passes on the final netlist | tile 1,928 and 1,928; cluster chains 0 to 7 of 4,170 to 4,172 and chain 8 of 101, 33,475 flops, pass | `scripts/scan_shift.sh`, run F and run 5 |
-| DRC and LVS | clean | tile and cluster: 258 deck rules, no marker; 0 shorts, 0 opens (29,003 and 16,967 nets) | sign-off drc and lvs, run F and run 5 |
+| DRC and LVS | clean | the deck's 258 rules with no judged marker on the windows that sign-off draws (tile 36 of 98, cluster 189 of 944; 451,754 cluster markers in 15 rules that stock blocks break too are not judged by the tool); 0 shorts, 0 opens (29,003 and 16,967 nets) | sign-off drc and lvs, run F and run 5 |
 
 ## Layout of the repository
 
@@ -110,6 +110,16 @@ chain of both final netlists (`scripts/scan_shift.sh`), flat timing and skew in
 both modes at SS and FF (`make flat-timing`), the layout targets (`make
 layout-targets`) and the per-instance IR table (`make ir-table`).
 It takes hours and is not part of CI.
+Its first run on the built layouts (commit 19c41b3) found two faults, both fixed:
+its verdict test compared the tool's last line with `SIGNOFF PASS` exactly, where the
+tool writes `SIGNOFF PASS LEVEL: ...`, so it would have refused every pass; and the
+exported `ECO_REPAIR` default of the outer make (0, for the tile) reached the cluster's
+make and rebuilt the cluster's route ECO without its repair. That run was stopped in the
+cluster's sign-off; the cluster's ECO was built again with the repair (byte-identical to
+the recorded layout). Run again at commit 2852553 (`make signoff THREADS=12`, on the
+built layouts with every stage up to date), it ended `signoff: 11 passed, 0 failed`: SIGNOFF
+PASS for both levels with their records compared, and every project check passing
+(`cluster_route`, "make signoff"). A run from an empty `build/` was not made.
 
 ## Open items and known weaknesses
 
