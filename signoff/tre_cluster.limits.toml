@@ -5,9 +5,10 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-# the 3% limit holds at 1.25 times power-virus power, so 2.4% at the power-virus power,
-# of which the cluster grid takes 1.4% and the tile 1.0% (0.2% at its clock-tree cells)
-ir_drop_pct = 1.4
+# The clock-tree bar of 2% at 1.25 times power-virus power is 1.6% at the power-virus
+# power. The cluster grid takes 1.0% of it at every tile pin and top cell, and the tile
+# grid 0.6%, so every tile cell, clock cells included, meets both bars.
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M7"
@@ -106,3 +107,9 @@ min = 1.0
 [[goal]]
 figure = "bench_result_latency_cycles"
 max = 5
+
+# eight tiles in two rows of four with their channels, the spine and the west block,
+# frozen at 583.25 x 156.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 92000

@@ -5,9 +5,10 @@ kit = "asap7"
 cells = 52000
 
 [limits]
-# the 3% limit holds at 1.25 times power-virus power, so 2.4% at the power-virus power,
-# of which the tile takes 1.0% (0.2% at its clock-tree cells) and the cluster grid 1.4%
-ir_drop_pct = 1.0
+# The clock-tree bar of 2% at 1.25 times power-virus power is 1.6% at the power-virus
+# power. Every tile cell is held to it, clock cells or not, so the tile grid takes 0.6%
+# and the cluster grid 1.0%, and their sum also meets the 3% bar of every other cell.
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M6"
@@ -27,3 +28,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline of the 2:1 tile at 52% utilization, frozen at 132.84 x 66.42 um
+[[goal]]
+figure = "die_area_um2"
+max = 8900
