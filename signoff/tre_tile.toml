@@ -6,6 +6,13 @@ synth = "build/tre_tile/1_synth.v"
 odb = "build/tre_tile/6_final.odb"
 gds = "build/tre_tile/6_final.gds"
 
+# The power virus's activity is counted over its steady state, from the first result word
+# to the last bundles in the queue (the bench's FIGUREs virus_from_ns and virus_to_ns),
+# without the reset, bring-up and drain around it, which would dilute it by about 15%.
+[power]
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/tre_tile.func.sdc"]

@@ -1152,7 +1152,7 @@ module tre_cluster_tb;
     rows_on(8'hff);
     clock_cycles(48);
     for (int run = 0; run < 112; run++) begin
-      generator.make_full_rate_run(bundles, BLOCK_WORDS, TABLE_PARITY);
+      generator.make_full_rate_run(bundles, BLOCK_WORDS, TABLE_PARITY, OPERANDS_LOAD_PAIRS);
     end
     send(bundles);
     wait_words(0, 64);
@@ -1175,6 +1175,8 @@ module tre_cluster_tb;
 
   task automatic test_sustained();
     bit [159:0] bundles[$];
+    real from_ns;
+    real to_ns;
     int latency;
     real gates_worst;
     real rows_worst;
@@ -1198,8 +1200,12 @@ module tre_cluster_tb;
     wait_words(0, words_total[0] + 64);
     write_register(REGISTER_COUNTER_CLEAR, 32'h1);
     measuring = 1'b1;
+    from_ns = $realtime;
     clock_cycles(1024);
     measuring = 1'b0;
+    to_ns = $realtime;
+    $display("FIGURE sustained_from_ns %0.1f", from_ns);
+    $display("FIGURE sustained_to_ns %0.1f", to_ns);
     for (int tile = 0; tile < TILE_COUNT; tile++) begin
       read_register(count_offset(tile, COUNT_STALLS), data);
       if (data != 0) begin

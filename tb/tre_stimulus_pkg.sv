@@ -68,10 +68,13 @@ package tre_stimulus_pkg;
     TABLE_CONSTANT
   } table_kind_t;
 
+  // OPERANDS_LOAD_PAIRS, for the power virus: slot s reads the loads 2s + 1 and 2s + 2
+  // back (modulo 7), each twice, so that the parity of its four operands is zero
   typedef enum int {
     OPERANDS_RANDOM,
     OPERANDS_RECENT,
-    OPERANDS_LAST_LOADS
+    OPERANDS_LAST_LOADS,
+    OPERANDS_LOAD_PAIRS
   } operand_kind_t;
 
   // Builds gate programs and keeps a copy of the ring allocation, so that
@@ -89,11 +92,13 @@ package tre_stimulus_pkg;
     int run_loads;
     int emit_percent;
     int valid_percent;
+    int bundle_count;
 
     function new(int depth);
       this.depth = depth;
       emit_percent = 60;
       valid_percent = 80;
+      bundle_count = 0;
       reset();
     endfunction
 
@@ -217,7 +222,9 @@ package tre_stimulus_pkg;
 
     function bit [15:0] pick_table(table_kind_t kind, int slot);
       case (kind)
-        TABLE_PARITY: return slot[0] ? PARITY_INVERSE_TABLE : PARITY_TABLE;
+        // the parity table and its inverse, alternating from slot to slot and from
+        // one bundle to the next, so that every truth-table bit toggles at each bundle
+        TABLE_PARITY: return (slot[0] ^ bundle_count[0]) ? PARITY_INVERSE_TABLE : PARITY_TABLE;
         TABLE_CONSTANT: return $urandom_range(0, 1) ? 16'hffff : 16'h0000;
         default: return 16'($urandom());
       endcase
@@ -241,7 +248,9 @@ package tre_stimulus_pkg;
         gate.last = (slot == 0) ? last : 1'b0;
         defined = 1'b1;
         for (int operand = 0; operand < 4; operand++) begin
-          if (operand_kind == OPERANDS_LAST_LOADS && slot == 0) begin
+          if (operand_kind == OPERANDS_LOAD_PAIRS) begin
+            gate.source[operand] = load_code((operand / 2 + 2 * slot) % 7 + 1);
+          end else if (operand_kind == OPERANDS_LAST_LOADS && slot == 0) begin
             gate.source[operand] = load_code(operand + 1);
           end else begin
             gate.source[operand] = pick_operand(operand_kind);
@@ -260,6 +269,7 @@ package tre_stimulus_pkg;
         bundle[40 * slot +: 40] = encode_slot(gate);
       end
       apply(bundle);
+      bundle_count++;
       return bundle;
     endfunction
 
@@ -365,12 +375,14 @@ package tre_stimulus_pkg;
     endfunction
 
     // Every bundle loads and evaluates four gates, one of which is emitted.
-    // Slot 0 is a LUT4 over the four newest capture words.
+    // Slot 0 is a LUT4 over the four newest capture words, unless the operands are
+    // the power virus's load pairs.
     function void make_full_rate_run(ref bit [159:0] bundles[$], input int word_count,
-                                     input table_kind_t table_kind);
+                                     input table_kind_t table_kind,
+                                     input operand_kind_t operand_kind = OPERANDS_LAST_LOADS);
       for (int index = 0; index < word_count; index++) begin
         bundles.push_back(make_bundle(4'b1111, $urandom_range(0, SLOT_COUNT - 1), 1'b1,
-                                      index == word_count - 1, table_kind, OPERANDS_LAST_LOADS,
+                                      index == word_count - 1, table_kind, operand_kind,
                                       table_kind == TABLE_PARITY));
       end
     endfunction
