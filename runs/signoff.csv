@@ -25,6 +25,8 @@ tre_tile,bench_cycles,4143
 tre_tile,bench_gate_evals_per_cycle,4
 tre_tile,bench_result_latency_cycles,4
 tre_tile,bench_result_words_per_cycle,1
+tre_tile,bench_sustained_from_ns,327.2
+tre_tile,bench_sustained_to_ns,1350.5
 tre_tile,bench_virus_active_cycles,3506
 tre_tile,bench_virus_from_ns,181.5
 tre_tile,bench_virus_to_ns,3687.5
@@ -35,7 +37,7 @@ tre_tile,excepted_endpoints,4
 tre_tile,exceptions,4
 tre_tile,hold_slack_ns,0.006462
 tre_tile,period_ns,1
-tre_tile,power_mw,11.6404
+tre_tile,power_mw,15.8834
 tre_tile,setup_slack_ns,0.011185
 tre_tile,synth_cells,26668
 tre_tile,timed_endpoints,15582
