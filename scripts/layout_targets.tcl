@@ -144,4 +144,77 @@ if {$level eq "tre_cluster"} {
   }
 }
 
+# signal pins clear of the supply shapes on their own layer: no pin may overlap or come
+# within the layer's spacing, and at least the kit's 40 nm tip-to-tip spacing, of a strap,
+# rail or via pad of VDD or VSS near the edge. The router does not check its wires against
+# a pin's shape, so a pin placed on a pad's track is a spacing error in the GDS.
+set tip_spacing [expr {round(0.040 * $micron)}]
+set die [$block getDieArea]
+set edge_reach [expr {round(2.0 * $micron)}]
+proc near_edge {x0 y0 x1 y1} {
+  global die edge_reach
+  return [expr {$x0 < [$die xMin] + $edge_reach || $x1 > [$die xMax] - $edge_reach ||
+                $y0 < [$die yMin] + $edge_reach || $y1 > [$die yMax] - $edge_reach}]
+}
+set supply_shapes [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        if {[near_edge [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          dict lappend supply_shapes [[$box getTechLayer] getName] \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]]
+        }
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {$via eq "NULL"} continue
+      lassign [$box getViaXY] via_x via_y
+      foreach via_box [$via getBoxes] {
+        set layer [$via_box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        set shape [list [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+          [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}] [$net getName]]
+        if {[near_edge {*}[lrange $shape 0 3]]} {
+          dict lappend supply_shapes [$layer getName] $shape
+        }
+      }
+    }
+  }
+}
+set pins_checked 0
+set pins_near 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      incr pins_checked
+      set spacing [expr {max([$layer getSpacing], $tip_spacing)}]
+      if {![dict exists $supply_shapes [$layer getName]]} continue
+      foreach shape [dict get $supply_shapes [$layer getName]] {
+        lassign $shape x0 y0 x1 y1 net_name
+        set gap_x [expr {max($x0 - [$box xMax], [$box xMin] - $x1, 0)}]
+        set gap_y [expr {max($y0 - [$box yMax], [$box yMin] - $y1, 0)}]
+        if {($gap_x == 0 && $gap_y < $spacing) || ($gap_y == 0 && $gap_x < $spacing)} {
+          incr pins_near
+          problem [format "pin %s on %s at (%.3f, %.3f) is %.3f um from a %s shape at (%.3f, %.3f), spacing %.3f um" \
+            [$bterm getName] [$layer getName] [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] \
+            [expr {max($gap_x, $gap_y) / $micron}] $net_name [expr {$x0 / $micron}] [expr {$y0 / $micron}] \
+            [expr {$spacing / $micron}]]
+          break
+        }
+      }
+    }
+  }
+}
+if {!$pins_near} {
+  puts "layout_targets: $pins_checked pin shapes clear of the supply shapes on their layers\
+    ([tcl::mathop::+ 0 {*}[lmap {layer shapes} $supply_shapes { llength $shapes }]] supply shapes near the edges)"
+}
+
 finish

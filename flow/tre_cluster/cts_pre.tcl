@@ -99,6 +99,31 @@ proc sector_of {x} {
   return [expr {min(int($x / $::sector_width), $::sector_count - 1)}]
 }
 
+# A copy takes its test enable from the nearest leaf of the planned scan-enable tree
+# (place_scan_enable.tcl), not from its original's leaf in another sector.
+set scan_enable_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_0_*_cell [$inst getName]]} {
+    lappend scan_enable_leaves [concat [$inst getLocation] [list [[$inst findITerm Y] getNet]]]
+  }
+}
+if {![llength $scan_enable_leaves]} {
+  utl::error FLW 105 "no leaves of the scan-enable tree"
+}
+proc nearest_scan_enable {x y} {
+  set best ""
+  set best_distance 0
+  foreach leaf $::scan_enable_leaves {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 foreach iterm $sinks {
   set gate [$iterm getInst]
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -113,9 +138,7 @@ foreach iterm $sinks {
   dict for {sector loads} $by_sector {
     if {$sector == $own} continue
     set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_sector$sector]
-    foreach term {ENA SE} {
-      [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
-    }
+    [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
     set net [clock_net [$gated getName]_sector$sector]
     [$copy findITerm GCLK] connect $net
     set x 0
@@ -129,6 +152,7 @@ foreach iterm $sinks {
     }
     $copy setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
     $copy setPlacementStatus PLACED
+    [$copy findITerm SE] connect [nearest_scan_enable [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
     lappend sinks [$copy findITerm CLK]
   }
 }

@@ -16,18 +16,24 @@ proc pair_offset {width spacing pitch} {
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
-# rails in the spine, M5 and M6 straps outside the tiles, as in the tile
+# rails in the spine, M5 and M6 straps outside the tiles
+# The spine's M5 pairs stand 2.7 um apart, half the tile's pitch. The spine's large
+# repeaters sit in runs along a row, and at 5.4 um their current crossed up to 2.7 um of
+# 18 nm rail: run 5's worst VDD cell under the power virus dropped 7.6 mV there, against
+# 4.9 mV at this pitch.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 crosses every tile M6 strap and every spine M6 strap, sixteen pairs between two
-# bump columns; with eight the far corners of the east tiles fall short in the early
-# IR run
+# M7 crosses every tile M6 strap and every spine M6 strap, 28 pairs between two bump
+# columns, at the layer's widest strap. Each crossing of a tile pin is a via array, and
+# with the tile pins' current shared over more of them the worst tile pin of run 5 under
+# the power virus dropped 6.4 mV instead of 7.4 mV at 16 pairs. 20, 24 and 32 pairs
+# gave 7.5, 6.8 and 6.7 mV (runs/cluster_route.rst, grid study).
 set m7_width 0.544
 set m7_spacing 0.192
-set m7_pitch [expr {$bump_pitch / 16}]
+set m7_pitch [expr {$bump_pitch / 28}]
 add_pdn_stripe -grid top -layer M7 -starts_with POWER -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
   -offset [pair_offset $m7_width $m7_spacing $m7_pitch]
 

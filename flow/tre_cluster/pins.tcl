@@ -106,10 +106,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # south edge: eight equal segments, bank 0 at the west, on M7 over the bottom tiles.
-# The pins keep 0.3 um from the M7 straps, so that the global router sees M7 capacity
-# in most pins' own cells; the routing channel under the tiles takes the rest.
+# The pins keep 0.1 um from the M7 straps, which leaves four tracks in each 0.5 um gap
+# between strap pairs.
 set pin_depth 0.5
-set south_tracks [free_tracks M7 x 0.3]
+set south_tracks [free_tracks M7 x 0.1]
 set segment [expr {[$die dx] / 8.0}]
 set segment_gap [expr {2.0 * $dbu}]
 for {set bank 0} {$bank < 8} {incr bank} {
@@ -157,9 +157,63 @@ foreach inst [$block getInsts] {
 }
 set spine_centre [expr {($spine_low + $spine_high) / 2}]
 
+# M4 shapes of the supply nets near the west edge: strap wires and the M4 pads of the
+# via stacks from the west block's M5 straps down to the rails. The M5 straps start
+# 0.51 um from the edge, so a stack's M4 pad ends 18 nm past the tip of a 0.5 um pin on a
+# rail track, under the kit's 40 nm M4 tip-to-tip spacing (M4.S.2), which the router
+# does not check against pins. A track whose pin would come within that spacing of such a
+# shape, along or across its track, takes no pin.
+proc west_supply_shapes {layer_name reach} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set edge [[$block getDieArea] xMin]
+  set shapes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          if {[$box getTechLayer] eq $layer && [$box xMin] < $edge + $reach} {
+            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] via_x via_y
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] eq $layer && $via_x + [$via_box xMin] < $edge + $reach} {
+            lappend shapes [list [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+              [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
+          }
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
 set west_step [expr {0.576 * $dbu}]
 set west_span [expr {([llength $west_names] - 1) * $west_step}]
-set west_tracks [free_tracks M4 y 0.072]
+set west_spacing [expr {round(0.040 * $dbu)}]
+set west_half_width [expr {[[$tech findLayer M4] getWidth] / 2}]
+set west_shapes [west_supply_shapes M4 [expr {round($pin_depth * $dbu) + $west_spacing}]]
+set west_tracks {}
+foreach track [free_tracks M4 y 0.072] {
+  set clear 1
+  foreach shape $west_shapes {
+    lassign $shape x0 y0 x1 y1
+    if {$track + $west_half_width + $west_spacing > $y0 && $track - $west_half_width - $west_spacing < $y1} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    lappend west_tracks $track
+  }
+}
+utl::info FLW 93 "[llength $west_shapes] supply shapes on M4 within reach of the west pins"
 place_evenly [lreverse $west_names] [expr {$spine_centre - $west_span / 2}] [expr {$spine_centre + $west_span / 2}] \
   west_tracks M4 west $pin_depth
 

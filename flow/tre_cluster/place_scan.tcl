@@ -181,5 +181,7 @@ if {$stitched != $total} {
   utl::error FLW 84 "$stitched of $total scan flops belong to clk or hclk"
 }
 
-# signal trunks, built here as the last step ahead of the electrical repair
+# signal trunks and the scan-enable tree, built here as the last steps ahead of the
+# electrical repair
 source flow/$level/place_trunk.tcl
+source flow/tre_cluster/place_scan_enable.tcl
