@@ -22,7 +22,7 @@ TOOLS = $(shell $(YOSYS) -V) $(shell $(OPENROAD) -version) $(FLOW_HOME)
 
 SYNTH_INPUTS = $(DESIGN) $(FILES) flow/synth.tcl flow/lib/kit.tcl flow/$(LEVEL)/synth.tcl
 FLOORPLAN_INPUTS = $(MACRO_VIEWS) flow/floorplan.tcl $(LIBRARY) flow/$(LEVEL)/setup.tcl \
-  $(wildcard flow/$(LEVEL)/floorplan.tcl) sdc/$(LEVEL).func.sdc
+  $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl flow/$(LEVEL)/pins.tcl) sdc/$(LEVEL).func.sdc
 PLACE_INPUTS = $(wildcard flow/$(LEVEL)/place_*.tcl) flow/place.tcl flow/layout_image.py $(LIBRARY) flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/eco.tcl \
   flow/$(LEVEL)/route.tcl \
   sdc/$(LEVEL).func.sdc
@@ -60,7 +60,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place check check-cases cts grt route eco finish clean reset-xcheck ci signoff cluster-study \
-  flat-timing layout-targets ir-table ir-sustained flat-timing-cases layout-targets-cases ir-table-cases
+  flat-timing layout-targets ir-table ir-sustained workload-power pictures flat-timing-cases layout-targets-cases ir-table-cases
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(SYNTH_INPUTS),,$(YOSYS) -c flow/synth.tcl)
@@ -135,15 +135,27 @@ SIGNOFF ?= signoff
 # judged by signoff in a folder of its own
 ir-sustained:
 	@for level in tre_tile tre_cluster; do \
-	  $(PYTHON) scripts/sustained_config.py $$level build/sustained/$$level.toml || exit 1; \
+	  $(PYTHON) scripts/sustained_config.py $$level build/sustained/$$level.toml \
+	    --window sustained_from_ns sustained_to_ns || exit 1; \
 	  $(SIGNOFF) run build/sustained/$$level.toml --only power,ir -j $(THREADS) \
 	    --out build/signoff/$${level}_sustained || exit 1; \
 	done
 
+# power of every bench run as long as the power virus, over the whole run, at both
+# levels, against the power virus's sign-off power; each run's length comes from a bench
+# run of its own
+workload-power:
+	$(SIGNOFF) run signoff/tre_tile.toml --only bench -j 2 --out build/signoff/tre_tile_bench
+	$(PYTHON) scripts/workload_power.py --parallel 2 --threads $(THREADS)
+
+# IR_TABLE_SOURCE names the runs that the table is made from, for doc/ir_table.rst; the
+# document is written only when it is set, so that make signoff, which does not set it,
+# leaves the committed document as it is. It reaches the script through the environment
+# to keep its quotes intact.
 ir-table:
 	@[ -n "$(SUSTAINED_RUNS)" ] || { echo "ir-table: SUSTAINED_RUNS is not set"; exit 1; }
 	$(PYTHON) scripts/ir_table.py --workload virus $(VIRUS_RUNS) --workload sustained $(SUSTAINED_RUNS) \
-	  --output build/checks/ir_table.csv
+	  --output build/checks/ir_table.csv $(if $(IR_TABLE_SOURCE),--rst doc/ir_table.rst --source "$$IR_TABLE_SOURCE")
 
 # the checks on their own cases; shell variables case, name and log name the case
 define case_verdict
@@ -222,9 +234,7 @@ route: grt
 # fill, database, netlist, abstract and parasitics; then GDS, and a timing view of each
 # corner, each in a session of its own
 FINISH_INPUTS = flow/finish.tcl flow/lib/names.tcl flow/gds.sh flow/views.tcl flow/gds_image.py $(LIBRARY) \
-  flow/$(LEVEL)/setup.tcl sdc/$(LEVEL).func.sdc $(BLOCK_VIEWS) $(FINISH_POST)
-# a level's own changes to the final database, before the GDS is streamed
-FINISH_POST = $(wildcard flow/$(LEVEL)/finish_post.tcl)
+  flow/$(LEVEL)/setup.tcl sdc/$(LEVEL).func.sdc $(BLOCK_VIEWS)
 # the tile's abstract and its layout, merged into the cluster's GDS
 TILE_GDS ?= build/tre_tile/6_final.gds
 BLOCK_VIEWS = $(if $(filter tre_cluster,$(LEVEL)),$(TILE_VIEWS)/tre_tile.lef $(TILE_GDS))
@@ -239,7 +249,6 @@ eco: route
 finish: eco
 	$(call stage,6_final,6_final.gds,$(FINISH_INPUTS),5_eco,\
 	  $(OPENROAD_RUN) flow/finish.tcl && \
-	  $(if $(FINISH_POST),$(OPENROAD_RUN) $(FINISH_POST) &&) \
 	  flow/gds.sh $(BUILD) $(TOP) $(BLOCK_VIEWS) && \
 	  CORNER=ss $(VIEW) && CORNER=ff $(VIEW) && CORNER=tt $(VIEW) && \
 	  $(PYTHON) flow/gds_image.py $(BUILD)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
@@ -260,6 +269,19 @@ cluster-study:
 	LEVEL=tre_cluster TOP=tre_cluster BUILD_DIR=build/tre_cluster TILE_LEF=build/tre_cluster/tre_tile_placed.lef \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/tre_cluster/ir_early.tcl > build/tre_cluster/ir_early.log 2>&1
 	cat build/tre_cluster/ir/ir_early.rpt
+
+# layout pictures of the final layouts and IR maps of the power-virus sign-off runs,
+# committed in runs/
+KIT_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+pictures:
+	$(PYTHON) scripts/layout_pictures.py tile --def build/tre_tile/6_final.def --lef $(KIT_LEFS) \
+	  --output runs/tre_tile_units.png
+	$(PYTHON) scripts/layout_pictures.py cluster --def build/tre_cluster/6_final.def \
+	  --lef $(KIT_LEFS) build/tre_tile/tre_tile.lef --output runs/tre_cluster_units.png
+	$(PYTHON) scripts/layout_pictures.py ir --run build/signoff/tre_tile --lef $(KIT_LEFS) \
+	  --output runs/tre_tile_ir.png
+	$(PYTHON) scripts/layout_pictures.py ir --run build/signoff/tre_cluster \
+	  --lef $(KIT_LEFS) build/tre_tile/tre_tile.lef --output runs/tre_cluster_ir.png
 
 # four-state simulation: no control output unknown after reset
 reset-xcheck:
