@@ -60,7 +60,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place check check-cases cts grt route eco finish clean reset-xcheck ci signoff cluster-study \
-  flat-timing layout-targets ir-table ir-sustained workload-power pictures flat-timing-cases layout-targets-cases ir-table-cases
+  flat-timing layout-targets ir-table ir-sustained workload-power pictures handoff handoff-cases flat-timing-cases layout-targets-cases ir-table-cases
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(SYNTH_INPUTS),,$(YOSYS) -c flow/synth.tcl)
@@ -86,7 +86,7 @@ check: place
 
 # a case with an .expect file must fail the floorplan check with that message, any other
 # must pass it
-check-cases: flat-timing-cases layout-targets-cases ir-table-cases
+check-cases: flat-timing-cases layout-targets-cases ir-table-cases handoff-cases
 	@mkdir -p $(BUILD)/cases
 	@for design in tests/cases/*.def; do \
 	  name=$$(basename $$design .def); \
@@ -269,6 +269,23 @@ cluster-study:
 	LEVEL=tre_cluster TOP=tre_cluster BUILD_DIR=build/tre_cluster TILE_LEF=build/tre_cluster/tre_tile_placed.lef \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/tre_cluster/ir_early.tcl > build/tre_cluster/ir_early.log 2>&1
 	cat build/tre_cluster/ir/ir_early.rpt
+
+# hand-off views of each level from its final database, in build/handoff/LEVEL; the
+# tile comes first, since the cluster ships its views
+LEVELS ?= tre_tile tre_cluster
+
+handoff:
+	bash scripts/handoff.sh $(LEVELS)
+
+# a case with an .expect file must fail the abstract check with that message, any other
+# must pass it
+handoff-cases:
+	@mkdir -p $(BUILD)/cases/handoff
+	@for case in tests/cases/handoff/*.env; do \
+	  log=$(BUILD)/cases/handoff/$$(basename $$case .env).log; \
+	  ( set -a; . $$case; $(OPENROAD) -no_init -no_splash -exit flow/handoff_lef.tcl ) > $$log 2>&1; \
+	  $(case_verdict); \
+	done
 
 # layout pictures of the final layouts and IR maps of the power-virus sign-off runs,
 # committed in runs/

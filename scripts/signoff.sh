@@ -52,6 +52,8 @@ step "flat timing and skew" make flat-timing THREADS="$threads"
 step "layout targets" make layout-targets
 step "power and IR under the sustained workload" make ir-sustained THREADS="$threads"
 step "per-instance IR" make ir-table
+step "every long bench run against the power virus" make workload-power THREADS=4
+step "hand-off views" make handoff THREADS="$threads"
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
