@@ -32,7 +32,8 @@ def measure(workload, name, runs, threads, python, levels):
         config = Path("build/workloads") / f"{level}_{name}.toml"
         out = Path(runs) / f"{level}_{name}"
         if level not in levels:
-            powers[level] = power_of(out / "report.json")
+            report = out / "report.json"
+            powers[level] = power_of(report) if report.is_file() else None
             continue
         command = [python, "scripts/sustained_config.py", level, str(config), "--workload", workload,
                    "--name", name, "--runs", runs]
@@ -65,6 +66,8 @@ def main():
     parser.add_argument("--python", default=sys.executable)
     parser.add_argument("--levels", nargs="+", choices=LEVELS, default=list(LEVELS),
                         help="the levels to measure again; the others' folders are read as they are")
+    parser.add_argument("--again", nargs="+", metavar="RUN",
+                        help="measure only these runs again (names such as random_seed_1), and read the others' folders")
     parser.add_argument("--output", type=Path, default=Path("build/checks/workload_power.csv"))
     arguments = parser.parse_args()
 
@@ -90,14 +93,15 @@ def main():
             print(f"workload_power: FAIL, {log} prints no cycles")
             return 1
         if int(match.group(1)) >= arguments.min_cycles or name in ("virus", "sustained"):
-            workloads.append((entry[1:] if entry.startswith("+") else entry, f"{name}_run"))
+            # sign-off names a run by its plusargs joined with commas
+            workloads.append((entry.lstrip("+").replace(" +", ","), f"{name}_run"))
 
     Path("build/workloads").mkdir(parents=True, exist_ok=True)
     results = {}
     failures = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
         futures = {pool.submit(measure, workload, name, arguments.runs, arguments.threads, arguments.python,
-                               arguments.levels):
+                               arguments.levels if not arguments.again or name[:-4] in arguments.again else ()):
                    (workload, name) for workload, name in workloads}
         for future in concurrent.futures.as_completed(futures):
             workload, name = futures[future]
@@ -112,11 +116,19 @@ def main():
         writer.writerow(["workload", "window", "tile_mw", "cluster_mw"])
         writer.writerow(["test=virus", "steady state", f"{virus['tre_tile']:.2f}", f"{virus['tre_cluster']:.2f}"])
         for workload, powers in sorted(results.items()):
-            writer.writerow([workload, "whole run", f"{powers['tre_tile']:.2f}", f"{powers['tre_cluster']:.2f}"])
+            writer.writerow([workload, "whole run"] + [
+                "" if powers[level] is None else f"{powers[level]:.2f}" for level in LEVELS])
 
     print(f"{'workload':<28} {'window':<13} {'tile mW':>8} {'cluster mW':>11}")
     print(f"{'test=virus':<28} {'steady state':<13} {virus['tre_tile']:>8.2f} {virus['tre_cluster']:>11.2f}")
     for workload, powers in sorted(results.items()):
+        missing = [level for level in LEVELS if powers[level] is None]
+        if missing:
+            failures.append(f"{workload} was not measured at {', '.join(missing)}")
+            print(f"{workload:<28} {'whole run':<13} " + " ".join(
+                f"{'not run' if powers[level] is None else format(powers[level], '.2f'):>{width}}"
+                for level, width in zip(LEVELS, (8, 11))))
+            continue
         over = [level for level in LEVELS if powers[level] > virus[level]]
         if over:
             failures.append(f"{workload} draws more than the power virus at {', '.join(over)}")
@@ -125,7 +137,8 @@ def main():
     whole = results.get("test=virus")
     if whole:
         for workload, powers in sorted(results.items()):
-            over = [level for level in LEVELS if workload != "test=virus" and powers[level] > whole[level]]
+            over = [level for level in LEVELS if workload != "test=virus" and powers[level] is not None
+                    and whole[level] is not None and powers[level] > whole[level]]
             if over:
                 failures.append(f"{workload} draws more than the power virus over the whole run at {', '.join(over)}")
     else:
