@@ -60,7 +60,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place check check-cases cts grt route eco finish clean reset-xcheck ci signoff cluster-study \
-  flat-timing layout-targets ir-table ir-sustained workload-power pictures handoff handoff-cases flat-timing-cases layout-targets-cases ir-table-cases
+  flat-timing layout-targets ir-table ir-sustained workload-bench workload-power pictures handoff handoff-cases flat-timing-cases layout-targets-cases ir-table-cases
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(SYNTH_INPUTS),,$(YOSYS) -c flow/synth.tcl)
@@ -133,8 +133,9 @@ SIGNOFF ?= signoff
 # power and ir of each level under the sustained workload, for the per-instance IR table:
 # a configuration with the level's settings and that workload (scripts/sustained_config.py),
 # judged by signoff in a folder of its own
+IR_LEVELS ?= tre_tile tre_cluster
 ir-sustained:
-	@for level in tre_tile tre_cluster; do \
+	@for level in $(IR_LEVELS); do \
 	  $(PYTHON) scripts/sustained_config.py $$level build/sustained/$$level.toml \
 	    --window sustained_from_ns sustained_to_ns || exit 1; \
 	  $(SIGNOFF) run build/sustained/$$level.toml --only power,ir -j $(THREADS) \
@@ -144,9 +145,14 @@ ir-sustained:
 # power of every bench run as long as the power virus, over the whole run, at both
 # levels, against the power virus's sign-off power; each run's length comes from a bench
 # run of its own
-workload-power:
+# WORKLOAD_BENCH=0 reads a bench folder that 'make workload-bench' made before
+WORKLOAD_PARALLEL ?= 2
+WORKLOAD_BENCH ?= 1
+workload-bench:
 	$(SIGNOFF) run signoff/tre_tile.toml --only bench -j 2 --out build/signoff/tre_tile_bench
-	$(PYTHON) scripts/workload_power.py --parallel 2 --threads $(THREADS)
+
+workload-power: $(if $(filter 1,$(WORKLOAD_BENCH)),workload-bench)
+	$(PYTHON) scripts/workload_power.py --parallel $(WORKLOAD_PARALLEL) --threads $(THREADS)
 
 # IR_TABLE_SOURCE names the runs that the table is made from, for doc/ir_table.rst; the
 # document is written only when it is set, so that make signoff, which does not set it,
