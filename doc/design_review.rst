@@ -159,3 +159,40 @@ Second review
      - A row may overwrite a word in the cycle in which it is loaded, and D counts
        the row being written in the current cycle as present.
      - ``test=sustained`` figures of exactly 4, 1 and 1
+
+Revisions after the first signed-off layouts
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R13
+     - high
+     - The split of R8 left the tile's clock-tree cells a 0.2% share that no
+       sign-off bar held, although they stand in the rows of the window and
+       crossbar and see nearly the tile's whole drop. A tile at its 1.0% bar under a
+       tile pin at 1.4% gives its clock cells 2.4%, against 1.6%.
+     - The clock-tree bar applies to every cell. The cluster grid takes 1.0% and the
+       tile 0.6% at power-virus power, and both are sign-off bars of the levels.
+     - sign-off IR of both levels; the per-instance IR table, which adds the top's
+       own cells and clock-tree cells (document "Per-instance static IR drop")
+   * - R14
+     - high
+     - The power virus drew less than the sustained workload (tile 11.6 against
+       12.5 mW, cluster 104.5 against 112.8 mW), because each slot kept one parity
+       table, so the truth-table broadcast to every LUT bit of eight tiles never
+       toggled. The block's IR was signed off under a lighter load than its own
+       throughput test.
+     - Each slot alternates between the parity table and its inverse at every
+       bundle, and reads two of the newest loads twice each, so the parity of its
+       operands is zero and every LUT output bit toggles at every bundle. Power is
+       counted over the virus's steady state.
+     - sign-off power of both levels; ``make ir-table`` fails when the virus draws
+       less than the sustained workload; ``make workload-power`` compares every long
+       bench run with the virus
