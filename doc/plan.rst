@@ -64,6 +64,56 @@ Both rows come from the tile flow through placement (run record
 ``tile_first_placement``).
 Depth 15 comes nearest 26,000 and is the chosen depth.
 
+The routed layouts hold more cells than the estimates.
+``scripts/cell_origins.py`` sorts each final layout's cells (tile ``tile_route`` run F,
+top ``cluster_route`` run 6, as rebuilt from an empty build folder in run record
+``release``) by the step that made them
+(taps, end caps, fill and decap are left out, as in the placed count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - origin
+     - tile, ``tile_route`` run F
+     - top, ``cluster_route`` run 6
+   * - synthesized logic
+     - 19,011
+     - 7,383
+   * - scan flops
+     - 3,856
+     - 2,627
+   * - clock gates
+     - 36
+     - 60
+   * - clock-tree buffers
+     - 885
+     - 729
+   * - port buffers
+     - 244
+     - 805
+   * - setup and slew repair
+     - 2,481
+     - 1,481
+   * - planned signal trunks and scan-enable tree
+     - 0
+     - 428
+   * - hold buffers
+     - 2,606
+     - 2,816
+   * - placed cells
+     - 29,119
+     - 16,329
+
+The estimates counted the synthesized logic, the flops and a share for the clock tree.
+The hold buffers were not in them.
+In the tile, 1,781 of the 2,200 hold-buffer chains end on a scan input, where one flop
+follows the next with no logic between and the clock tree's skew at FF with 8 ps of
+uncertainty leaves a hold miss, and 197 start at an input port.
+In the top, 1,568 of the 2,302 chains end on a scan input, and 272 start at a port of
+the cluster or at an output pin of a tile.
+The corrected sizes are therefore about 29,000 cells for a tile, about 16,300 for the
+top and about 249,000 for the cluster, with neither logic padded nor function cut.
+
 Tile
 ----
 
@@ -207,8 +257,9 @@ Clocking
 
 Both modes apply 5% on-chip variation, early and late, on cells and nets.
 The core clock enters at the south edge centre.
-The top tree runs along the spine to each tile's clock pin at the middle of the
-tile's south edge, and to the top's registers in the spine.
+The top tree runs along the spine to each tile's clock pin on the tile's spine edge
+(105.6 um from the tile's west edge in the tile's own frame), and to the top's
+registers in the spine.
 Each tile's tree is built to 60 ps of skew.
 The top tree delays its own leaves by the tile insertion delay that the tile's
 timing view gives, so that paths between the spine and the tiles see little skew.
@@ -230,7 +281,8 @@ Port budgets
 ------------
 
 The cluster's port delays are the specification's, counted from the mean clock
-arrival at the port registers.
+arrival over the level's own registers of that clock (the tiles' excluded), and
+the port registers must lie within 50 ps of that mean.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +347,7 @@ Two rows of four tiles sit around a spine that runs west to east.
 Top-row tiles are placed R0 with their pins facing down, and bottom-row tiles MX
 with their pins facing up, so that both rows show the spine the same pin order.
 Tile *k* sits in column *k*/2 from the west, in the bottom row for even *k*.
-The channels between tiles are 8 um wide, within the 12 um limit, enough for the
+The channels between tiles are 8.42 um wide, within the 12 um limit, enough for the
 M7 power straps and the repeaters of the north-south nets that cross them.
 
 Over the tiles M1 to M6 are blocked and M7 runs north to south, so every
@@ -333,11 +385,12 @@ the west end of the spine.
      - M7 straps and repeaters, within 12 um
    * - west block
      - 26.08 um wide (15.7 um in the first cluster layout)
-     - at least 12 um, widened until an eleventh bump column lands (see power)
+     - at least 12 um, widened until the next bump column lands, so twelve land
+       (see power)
    * - cluster
      - 583.254 x 156.6 um (533.36 x 146.88 um in the first cluster layout)
-     - 2 x 61.56 + 20.79 + 2.16 + rounding; at least 135 um, so three bump rows
-       land
+     - 2 x 66.42 + 20.79 + 2.16 + 0.81 of row margins; at least 135 um, so three
+       bump rows land
 
 The east edge must lie within 25 um of the last bump column that lands, as the
 west edge does, so the west block absorbs the difference whenever the tile
@@ -364,21 +417,35 @@ column, with more straps between them.
      - strap width
      - gap in a VDD and VSS pair
      - pair pitch
+   * - M5 in the spine
+     - 0.12 um
+     - 0.072 um
+     - 2.7 um
+   * - M6 in the spine
+     - 0.288 um
+     - 0.096 um
+     - 5.4 um
    * - M7
-     - 0.544 um
+     - 0.544 um, the layer's widest
      - 0.192 um
-     - 3.125 um, so each tile M6 strap meets its net every 3.125 um
+     - 1.786 um (28 pairs between bump columns), so each tile M6 strap meets its
+       net every 1.786 um
    * - M8, M9
-     - 2.0 um
+     - 2.0 um, the layers' widest
      - 1.0 um
      - 6.25 um, a pair centred on each bump row and column, three pairs under
-       every 16 um pad
+       every 16 um pad (two under the VSS pads of the east column)
 
-M8 and M9 carry nearly all of the cluster's drop, so their pitch matters most:
-at 12.5 um the worst tile pin dropped 25.6 mV, at 6.25 um 9.9 mV, and the denser
-M7 brought it to 8.4 mV on the first outline (run record ``cluster_floorplan``).
+M8 and M9 carry most of the cluster's drop, so their pitch was set first: at 12.5 um
+the worst tile pin of the early IR run dropped 25.6 mV, at 6.25 um 9.9 mV (run record
+``cluster_floorplan``).
+At 2.0 um and 1.0 um apart they cover 64% of their layers, close to the most that
+the wide-metal spacing allows.
 M7 straps reach down to the tile supply pins, which are the tile's M6 straps, and
-to the spine's own grid.
+to the spine's own grid; each crossing with a tile pin is a via array, and the
+number of crossings sets the drop between the tile pins and M8.
+The spine's M5 pairs stand at half the tile's pitch, because the spine's large
+repeaters stand in runs along a row and draw their current along the 18 nm rails.
 Each tile has M1 and M2 rails and M5 and M6 straps.
 
 The static IR limit is 3% of 0.70 V at 1.25 times power-virus power, and 2% at
@@ -387,41 +454,36 @@ Static drop scales with current, so at the power-virus power itself the limits a
 2.4% and 1.6%.
 A tile's clock buffers and gates stand in the same rows as its densest logic and
 share its rails, so they see nearly the same drop inside the tile.
-The shares are therefore set so that every tile cell, clock-tree cells included,
-meets the clock-tree limit.
+Every cell is therefore held to the clock-tree limit, and the 1.6% is shared out
+between the two levels.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - every cell
-     - clock-tree cells
-     - sign-off bar of the level
-   * - cluster grid, bumps to tile pins and spine cells
-     - 0.9%
-     - 0.9%
-     - 1.4%
-   * - tile, fed at its pins
-     - 0.7%
-     - 0.7%
+     - every cell, clock-tree cells included, at power-virus power
+   * - cluster grid, bumps to tile pins and top cells
      - 1.0%
+   * - tile, fed at its pins
+     - 0.6%
    * - sum in each tile instance
      - 1.6%
-     - 1.6%
-     - 2.4%
 
-Each level's sign-off bar is the specification's limit for that level.
-The per-instance IR table adds each tile instance's worst pin drop to the tile's
-own drop, for the power-virus and the sustained workloads, and holds every cell
-to 2.4% and every clock-tree cell to 1.6%.
-The early IR run of the cluster grid confirmed the split.
+Each level's share is its sign-off bar in the specification's limits, so sign-off
+holds both bars, and the sum also meets the 3% bar of every other cell at 1.25
+times the power.
+The per-instance IR table (document "Per-instance static IR drop", made by ``make ir-table``) adds
+each tile instance's pin drop to the tile's own drop, for the power-virus and the
+sustained workloads, lists the top's own cells and clock-tree cells, and gives
+every sum at the power-virus power and at 1.25 times it.
+The early IR run of the cluster grid sized the straps.
 At an estimated 28 mW for each tile and 14 mW for the top, spread evenly, the worst
-tile pin dropped 5.32 mV (0.76%) and the worst spine cell 3.40 mV (0.49%), within
-the 0.9% share up to about 33 mW a tile (run record ``cluster_floorplan``).
-The split holds only while eleven bump columns land; with ten, the east tiles
-reached 1.55%.
-The tile power is an estimate until the power-virus run on the final netlist
-replaces it.
+tile pin dropped 5.32 mV (0.76%) and the worst spine cell 3.40 mV (0.49%) (run record
+``cluster_floorplan``).
+The grid needs every bump column that the outline allows to land (twelve on the final
+outline); with one column fewer, the east tiles reached 1.55% in that run.
+The estimate was low where the load is uneven, and the final netlist's power virus
+sets the M7 pitch and the spine's M5 pitch (run record ``cluster_route``, grid study).
 
 Scan
 ----

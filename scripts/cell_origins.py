@@ -16,7 +16,7 @@ ORIGINS = (
     ("clock tree buffers", lambda name, cell: re.match(r"(clkbuf_|clkload\d|delaybuf_|clk_)", name)),
     ("hold buffers", lambda name, cell: re.fullmatch(r"hold\d+", name)),
     ("port buffers", lambda name, cell: re.fullmatch(r"(input|output)\d+", name)),
-    ("setup and slew repair", lambda name, cell: re.fullmatch(r"(load_slew|wire|rebuffer|split|max_cap|max_length)\d+", name)),
+    ("setup and slew repair", lambda name, cell: re.fullmatch(r"(load_slew|wire|rebuffer|split|clone|max_cap|max_length)\d+", name)),
     ("planned trunks and scan-enable tree", lambda name, cell: re.fullmatch(r"(trunk|scan_enable)_[\d_]+_cell", name)),
     ("scan flops", lambda name, cell: cell.startswith("SDF")),
     ("synthesized logic", lambda name, cell: re.search(r"(^|\.)_\d+_$", name)),
