@@ -843,3 +843,219 @@ and of the cluster (1,195 s), flat timing and skew (623 s, the figures above), l
 targets, power and IR under the sustained workload, and the per-instance IR table.
 
 The script ended ``signoff: 11 passed, 0 failed`` (about 72 minutes).
+
+Revised limits and the new power virus
+--------------------------------------
+
+The specification's limits changed: the cluster grid takes 1.0% and the tile 0.6% of
+the supply at power-virus power, for every cell, and both outlines became area goals
+(tile at most 8,900 um2, cluster at most 92,000 um2). The power virus was reworked
+(design review R14): each slot alternates between the parity table and its inverse at
+every bundle and reads two of the newest loads twice, so every LUT output bit toggles at
+every bundle. Its activity is now counted over its steady state, from
+``virus_from_ns`` to ``virus_to_ns``.
+
+Four forms of the virus ran on run F's tile netlist (``signoff run --only power``, tile
+alone, each tile at the TT corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - virus
+     - window
+     - tile power
+   * - one parity table per slot (the old virus)
+     - whole run
+     - 11.64 mW
+   * - tables alternating at every bundle, slot 0 on the four newest loads, other
+       slots on random window entries
+     - whole run
+     - 13.80 mW
+   * - tables alternating, each slot on four of the newest loads
+     - whole run
+     - 13.53 mW
+   * - tables alternating, slots 1 to 3 on pairs of loads
+     - whole run, steady state
+     - 14.23 mW, 15.72 mW
+   * - tables alternating, every slot on pairs of loads (kept)
+     - steady state
+     - 15.88 mW
+   * - sustained workload
+     - whole run, steady state
+     - 12.54 mW, 13.96 mW
+
+Grid study
+~~~~~~~~~~
+
+Run 5's routed cluster under the new virus (tiles at 15.88 mW each, ``signoff run
+--only power,ir`` on a configuration with that tile power) drew 142.0 mW and dropped
+7.60 mV on VDD (1.09%) and 7.39 mV on VSS (1.06%), over the new 1.0% share. The worst
+VDD cells were a run of ``BUFx24`` repeaters in the spine's bottom row at x = 220 um,
+2.5 mV worse than the row above them: their current crossed up to 2.7 um of 18 nm rail
+to the spine's M5 straps, 5.4 um apart. The worst VSS drop was at the tile pins
+(``g_tile[3].u_tile``, 7.39 mV).
+
+The grid of run 5's database was then rebuilt with each variant of
+``flow/tre_cluster/pdn.tcl`` and the sign-off's IR script run on it with the same
+instance powers (one run each, about a minute):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - worst tile pin, VDD / VSS
+     - worst top cell, VDD / VSS
+   * - run 5: M7 16 pairs per bump pitch, spine M5 at 5.4 um
+     - 7.37 / 7.39 mV
+     - 7.60 / 6.30 mV
+   * - spine M5 and M6 at 2.7 um
+     - 7.33 / 7.35 mV
+     - 5.05 / 4.39 mV
+   * - spine M5 at 2.7 um, M7 20 pairs
+     - 7.03 / 7.47 mV
+     - 5.06 / 4.51 mV
+   * - spine M5 at 2.7 um, M7 24 pairs
+     - 6.69 / 6.76 mV
+     - 4.94 / 4.61 mV
+   * - spine M5 at 2.7 um, M7 28 pairs (kept)
+     - 6.42 / 6.16 mV
+     - 4.77 / 4.49 mV
+   * - spine M5 at 2.7 um, M7 32 pairs
+     - 6.67 / 6.44 mV
+     - 4.72 / 4.15 mV
+
+M7 straps at 0.416 um instead of the layer's widest, 0.544 um, were worse at 24, 28 and
+32 pairs (up to 7.29 mV), and M8 and M9 are already at their widest and densest. The
+drop does not fall steadily with the M7 pitch, because the pairs' positions against the
+tile's M6 pins and the M8 pairs change with it; only the pitches tried are known. With
+28 pairs the straps block 72% of M7, and the south pins keep 0.1 um from them instead of
+0.3 um; the global route of the new floorplan had no overflow and used 5.3% of M7.
+
+Run 6: the revised grid, pins and scan-enable tree
+==================================================
+
+Run 6 is the committed flow at commit 1f41740, built from an empty build folder by
+``make signoff`` on a clean clone (run record ``release``): the tile again at
+``THREADS=14``, then the cluster at ``THREADS=8``. Its changes against run 5 are the grid
+of the study above (M7 at 28 pairs per bump pitch, the spine's M5 at 2.7 um), the west
+pins placed clear of the supply via pads, the south pins 0.1 um clear of the M7 straps,
+and the planned scan-enable tree.
+
+The tile came out as run F: its sign-off compared its record (24 of 24 items within
+2%), with setup +11.2 ps at SS, hold +6.5 ps at FF and 15.88 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures (the flow's own timing)
+   * - floorplan
+     - 25 s
+     - 11,650 instances, 79.46% of the core with the tiles
+   * - placement
+     - 83 s
+     - scan-enable tree for 2,670 loads: 266 ``BUFx4f``, 32 ``BUFx8``, 4 ``BUFx12f`` and
+       one ``BUFx16f`` (``FLW-0103``, ``FLW-0104``); setup +22.7 ps at SS with ideal clocks
+   * - clock tree
+     - 86 s
+     - 15,413 instances; setup +3.5 ps at SS, hold +9.7 ps at FF
+   * - global route
+     - 756 s
+     - no overflow (M4 30.4%, M2 26.5%, M6 27.8%, M7 5.3%); setup +43.2 ps, hold
+       +7.3 ps; 191 SLVT cells (1.17% of the top), 80.38% of the core
+   * - detailed route
+     - 2,720 s
+     - 0 markers; setup +17.2 ps, hold +2.4 ps
+   * - route ECO
+     - 3,025 s
+     - on the extracted layout: 277 slew violations, 11 cells resized and 11 buffers
+       added (``RSZ-0034``, ``RSZ-0039``, ``RSZ-0038``), 12 hold endpoints and 9 hold
+       buffers (hold +2.4 to +10.3 ps); 16,939 nets routed again from their guides,
+       0 markers
+   * - finish
+     - 91 s
+     - setup +21.0 ps at SS, hold +10.6 ps at FF (the flow's extraction)
+
+Sign-off
+--------
+
+``signoff run signoff/tre_cluster.toml -j 8``, the cluster step of ``make signoff``::
+
+    FAIL  electrical   7 of 13 items passed, 236 s
+          fail slew/func/SS: 113 pins over; worst res_data[213] 0.5205 ns (at most 0.32), res_data[219] 0.5197 ns (at most 0.32)
+          fail slew/func/TT: 61 pins over; worst res_data[213] 0.471 ns (at most 0.32), res_data[219] 0.4691 ns (at most 0.32)
+          fail slew/func/FF: 45 pins over; worst res_data[213] 0.445 ns (at most 0.32), res_data[219] 0.4426 ns (at most 0.32)
+          (the same three lines for shift)
+    FAIL  record       19 of 23 items passed, 0 s
+          fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_sustained_from_ns, bench_sustained_to_ns
+          fail power_mw: 143.18, recorded as 104.45 (within 2.09)
+          fail setup_slack_ns: 0.023826, recorded as 0.050397 (within 0.02)
+          fail wire_length_um: 3.6408e+05, recorded as 3.0908e+05 (within 6.18e+03)
+    SIGNOFF FAIL tre_cluster (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passes: setup +23.8 ps at SS, hold +2.7 ps at FF (both modes),
+power 143.18 mW under the power virus, 127.07 mW of it in the tiles, IR 0.918%
+(6.43 mV) against the 1.0% share, drc and lvs clean, skew 52.2 ps. The record check
+compares with run 5's recorded figures, which the new virus and the new layout move.
+
+Diagnosis
+~~~~~~~~~
+
+The slew misses are south ports' nets that the router did not take over the bottom
+tiles on M7. ``res_data[213]`` runs from its buffer ``output5457`` (``BUFx3``) at
+(498.6, 69.4) um in the spine to its port at x = 499.1 um on the south edge, 70 um
+south. Its global-route guides and its wire go 50 um west on M2 in the spine, down the
+channel at x = 448 um on M3 for 68 um, and east along the south edge on M4 and M6:
+5.75 kOhm and 39.1 fF of wire in the extracted SPEF, so the slew rises from 243 ps at
+the buffer to 521 ps at the port. Replacing the 95 drivers of the 113 pins by
+``BUFx12f`` or ``BUFx16f`` in a trial session left 43 and 40 pins over (``res_data[213]``
+at 427 and 420 ps): the wire, not the driver, sets the slew, and the route ECO's
+repair cannot place a buffer over a tile. Of the 113 pins, 95 are output ports (92 ``res_data``,
+two ``res_valid``, one ``cap_ready``) and 18 are the first buffers or hold buffers
+behind capture-data and instruction input ports (``wire8252/A`` on ``instr_data[153]``),
+whose driver is the chip's.
+
+Counting the south nets whose guides hold an M2 to M6 segment over 20 um long between
+3 and 60 um from the south edge (a detour through a channel) in run 6's global-route
+database gave 569 of the 707 south nets; run 5's count by a similar script was 65 of
+635 over the tiles. The 28 M7 pairs per bump pitch leave 0.51 um between pairs against
+1.85 um at run 5's 16, and the global router takes the channels instead. The floorplan's
+global route was judged by its overflow (none) and M7 usage (5.3%) alone; the detour
+count, which run 5 had shown to matter, was not made on it.
+
+Trials at global route
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two variants of run 6's grid ran from synthesis to global route (``make grt
+LEVEL=tre_cluster THREADS=4`` in build folders of their own, the committed flow with one
+line of ``flow/tre_cluster/pdn.tcl`` changed), and the same count was made on their
+global-route databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - M7 capacity of the global router
+     - south nets through the channels (of 707)
+     - setup / hold at global route
+   * - run 6: M7 28 pairs, spine M5 2.7 um
+     - 266,297 (5.3% used)
+     - 569
+     - +43.2 / +7.3 ps
+   * - M7 24 pairs, spine M5 2.7 um
+     - 434,997 (10.1% used)
+     - 341
+     - +2.1 / +1.1 ps
+   * - M7 28 pairs, spine M5 5.4 um
+     - 266,297 (5.2% used)
+     - 572
+     - -11.8 / +12.5 ps
+
+The spine's M5 pitch has no part in the detours. Going from 28 to 24 pairs raises the
+global router's M7 capacity by 63% and still leaves 341 nets in the channels, and the
+grid study gave 24 pairs 6.69 mV against the 7.0 mV share. The grid's M7 pitch and the
+south nets' routing must therefore be settled together: the next step is a global route
+that keeps the south nets out of the channels below the spine and is judged by the
+detour count, the M7 overflow and the slew of the south ports on global-route wires,
+with the IR of the same grid, before a detailed route is started.

@@ -200,3 +200,43 @@ Rows that reached sign-off give the figures of its recorded run.
      - 0
      - 4 buffers and 22 hold buffers added; 16,270 standard cells in the top, 141 SLVT (0.87%)
      - ``cluster_route``, the cluster's recorded run
+   * - tile run F, rebuilt from an empty build folder
+     - tile
+     - GDS and sign-off in ``make signoff``, PASS, record compared
+     - +11.2 ps
+     - 0
+     - +6.5 ps
+     - 0
+     - 0
+     - 29,119 cells, 51.69% of the core
+     - ``release``
+   * - cluster run 6: M7 at 28 pairs, spine M5 at 2.7 um, planned scan enable
+     - cluster
+     - GDS and sign-off in ``make signoff``, FAIL: electrical (113 slew pins, worst 520.5 ps) and record; 28 checks pass, IR 0.92%
+     - +23.8 ps
+     - 0
+     - +2.7 ps
+     - 0
+     - 0
+     - 16,329 cells in the top, 191 SLVT (1.17%), 80.38% of the core with the tiles
+     - ``cluster_route``, ``release``
+   * - trial: run 6 with M7 at 24 pairs
+     - cluster
+     - global route
+     - +2.1 ps
+     - 0
+     - +1.1 ps
+     - 0
+     - not run
+     - 341 of 707 south nets through the channels (run 6: 569)
+     - ``cluster_route``
+   * - trial: run 6 with the spine's M5 at 5.4 um
+     - cluster
+     - global route
+     - -11.8 ps
+     - -11.8 ps
+     - +12.5 ps
+     - 0
+     - not run
+     - 572 of 707 south nets through the channels
+     - ``cluster_route``
