@@ -101,8 +101,9 @@ sign-off run.
 
 After the second pass the router stood at 10,071 markers (4,766 s for the stage),
 still mostly M2 end-of-line keep-outs (3,015) and shorts (749 on M2, 382 on M3).
-The picture ``tre_tile_route.png`` is this routed database, streamed to GDS; it is
-not a final layout.
+A picture of this routed database, streamed to GDS, was committed with this record;
+it was a uniform hatching in which no unit could be told apart, and the pictures drawn
+by ``make pictures`` from the final layouts replaced it.
 
 Run D: finish and first whole sign-off run
 ------------------------------------------
