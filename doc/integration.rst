@@ -445,8 +445,10 @@ table in every slot.
      - sign-off of ``tile_route`` run F and ``cluster_route`` run 5
 
 The power virus draws more than the sustained workload at both levels.
-The comparison of the virus with every long bench run on the rebuilt netlists
-(``make workload-power``) had not finished when this page was written.
+``make workload-power`` measured every long bench run on the rebuilt netlists over its
+whole run (run record ``release``): the virus draws 14.38 mW at the tile and 129.66 mW
+at the cluster over its whole run, the sustained workload 12.54 and 113.85 mW, the
+random runs at most 8.40 and 75.59 mW, and every other run less.
 
 .. list-table:: Worst static drop
    :header-rows: 1
@@ -900,13 +902,13 @@ Known limitations and open items
        draws more than the sustained workload (cluster 143.18 against 126.65 mW, tile
        15.88 against 13.96 mW).
      - ``tile_route`` run F, ``cluster_route`` runs 5 and 6
-     - Met. The comparison with every long bench run had not finished when this page was
-       written.
+     - Met. The virus also draws the most of every long bench run over its whole run
+       (``make workload-power``).
    * - clean rebuild
      - ``make signoff`` at commit 1f41740 built both levels from an empty build folder.
        The tile's sign-off and the project's checks passed, and the cluster's sign-off
-       failed on the electrical and record checks. The workload comparison had not
-       finished when this page was written.
+       failed on the electrical and record checks. The run ended with 14 of its 15
+       steps passing in 13,961 s.
      - run record ``release``
      - Done. A further clean rebuild must pass once the slew item is closed.
    * - DRC coverage

@@ -13,8 +13,8 @@ run F), ``build/`` linked to an empty folder, and::
     make signoff
 
 at the pinned thread counts (tile 14, cluster 8, the tile's checks beside the cluster's
-layout at 6, the cluster's sign-off at 8). Started 23:50:57 UTC, ended @@END@@ UTC
-(@@TOTAL@@). The steps, as the script printed them:
+layout at 6, the cluster's sign-off at 8). Started 23:50:57 UTC, ended 03:43:38 UTC
+the next day (13,961 s, about 3 hours 53 minutes). The steps, as the script printed them:
 
 .. list-table::
    :header-rows: 1
@@ -66,14 +66,14 @@ layout at 6, the cluster's sign-off at 8). Started 23:50:57 UTC, ended @@END@@ U
      - pass
      - 172 s
    * - every long bench run against the power virus
-     - @@WORKLOAD@@
-     - @@WORKLOAD_TIME@@
+     - pass: the virus draws the most at both levels
+     - 1,943 s
 
 The verdict lines::
 
     SIGNOFF PASS tre_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF FAIL tre_cluster (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
-@@SUMMARY@@
+    signoff: 14 passed, 1 failed (13961 s)
 
 The tile is run F again: every recorded figure within 2%, setup +11.2 ps at SS, hold
 +6.5 ps at FF, 15.88 mW and 0.29% IR under the power virus. The cluster is run 6
@@ -135,6 +135,61 @@ Figures of the rebuild
    * - DRC and LVS
      - clean
      - clean
+
+Every long bench run against the power virus (``make workload-power``), sign-off power
+at TT over each run, the cluster with each tile at its own power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - window
+     - tile
+     - cluster
+   * - ``test=virus``
+     - steady state (sign-off)
+     - 15.88 mW
+     - 143.18 mW
+   * - ``test=virus``
+     - whole run
+     - 14.38 mW
+     - 129.66 mW
+   * - ``test=sustained``
+     - whole run
+     - 12.54 mW
+     - 113.85 mW
+   * - ``test=random,seed=1``
+     - whole run
+     - 8.40 mW
+     - 75.59 mW
+   * - ``test=random,seed=2``
+     - whole run
+     - 8.02 mW
+     - 72.54 mW
+   * - ``test=backpressure``
+     - whole run
+     - 7.08 mW
+     - 63.87 mW
+   * - ``test=reset_core``
+     - whole run
+     - 6.92 mW
+     - 63.26 mW
+   * - ``test=reset_fabric``
+     - whole run
+     - 5.96 mW
+     - 54.14 mW
+   * - ``test=basic``
+     - whole run
+     - 5.93 mW
+     - 53.76 mW
+   * - ``test=reset_sweep``
+     - whole run
+     - 5.82 mW
+     - 52.85 mW
+   * - ``test=ahb``
+     - whole run
+     - 5.75 mW
+     - 52.16 mW
 
 Hand-off list
 ~~~~~~~~~~~~~

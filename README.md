@@ -7,52 +7,153 @@ Each tile corner-turns 32-bit capture rows into net words and evaluates four
 LUT4 gates per cycle, each bitwise over 32 captured cycles; all tiles run one
 broadcast gate program, each on its own capture window.
 The process is ASAP7, the core clock 1.0 GHz at SS (0.63 V, 100 C), and the block
-has no macros.
+has no macros. The RTL is frozen at commit 8f6dc7a.
 
-![Routed cluster: eight tiles in two rows around the spine](runs/tre_cluster_route.png)
+![The cluster by unit: eight tiles in two rows around the spine, the M7 to M9 grid, the bumps by net and the pin segments](runs/tre_cluster_units.png)
 
-Both levels are signed off: **SIGNOFF PASS** for the tile (`tile_route` run F) and for
-the cluster (`cluster_route` run 5 with its route ECO, on the run F tile's views).
-The RTL is frozen at commit 8f6dc7a. `signoff/pending` is empty.
-
-| level | layout | verdict | open checks | run |
-|---|---|---|---|---|
-| tile | run F: no router markers, 51.69% utilization | **PASS**, 26 checks pass | none | `tile_route` run F |
-| cluster | run 5 with its route ECO: no router markers, drc and lvs clean | **PASS**, 29 checks pass | none | `cluster_route` run 5, recorded |
-
-The tile was built with the flow at commit 7f28465 (`THREADS=14`), the cluster with the
-flow at commit 0f6748a (`make finish LEVEL=tre_cluster THREADS=8`, route ECO on).
-Both were built again with the committed flow (the tile from global route at
-`THREADS=14`, the cluster from its route ECO at `THREADS=8`, after the report fixes of
-commit 2fc8f58 and of the route ECO's summary): the databases, DEF, netlists, abstracts
-and timing views are byte-identical to the recorded ones, and the GDS files differ only in
-their date records, so the signed-off layouts are those of the committed flow.
+**Status.** The tile is signed off (**SIGNOFF PASS**, `tile_route` run F, rebuilt
+from an empty build folder at commit 1f41740 with every recorded figure within 2%).
+The cluster is **not signed off**: its layout from the committed flow (`cluster_route`
+run 6, built in the same rebuild) passes every sign-off check but one, electrical, where
+113 pins exceed the 320 ps slew limit at SS (worst `res_data[213]`, 520.5 ps). That item
+stands in `signoff/pending` with its cause (below). Cluster run 5, the last cluster layout
+to reach SIGNOFF PASS, was built with an earlier grid and power virus and is superseded.
+The RTL is frozen at commit 8f6dc7a. No release has been made.
 
 ## Targets and results
 
-Figures come from the recorded sign-off runs (tile run F, cluster run 5 with its route
-ECO) and from the project's own checks run on them.
+Figures come from the rebuild at commit 1f41740 (run record `release`): the tile is
+`tile_route` run F, the cluster `cluster_route` run 6, each judged by `signoff run` and
+by the project's checks in that rebuild.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | tile setup +11.2 ps at SS; cluster +50.4 ps in func and +91.8 ps in shift at SS; flat +11.2 ps in func, +91.8 ps in shift | sign-off, `tile_route` run F, `cluster_route` run 5; `make flat-timing` |
-| hold | 8 ps uncertainty | tile +6.5 ps at FF; cluster +11.3 ps at FF in both modes; flat +6.9 ps at FF in both modes | sign-off, run F and run 5; `make flat-timing` |
-| tile size | about 26,000 instances | 29,119 placed cells in the final tile | sign-off, `tile_route` run F |
-| tile outline | 2:1 at 52% | 132.84 x 66.42 um, 51.69% in the final tile | `make layout-targets`, run F |
-| SLVT share | at most 25% per level | 0 of 29,119 in the tile; 141 of 16,270 standard cells (0.87%) in the top | `make layout-targets`, run F and run 5 |
-| skew in a tile | 80 ps | 29.1 ps at SS and 23.2 ps at FF in each tile instance, flat | `make flat-timing`, run 5 |
-| skew across the cluster | 100 ps | 56.6 ps at SS and 50.2 ps at FF, flat over 33,374 `clk` registers; 3.2 ps on `hclk` | `make flat-timing`, run 5 |
-| top's own size | about 14,000 instances | 16,270 standard cells in the top | `make layout-targets`, run 5 |
+| core clock | 1.0 GHz at SS | tile setup +11.2 ps; cluster +23.8 ps in func and +94.8 ps in shift; flat +4.0 ps in func | sign-off; `make flat-timing` |
+| hold | 8 ps uncertainty | tile +6.5 ps at FF; cluster +2.7 ps at FF in both modes; flat +6.9 ps | sign-off; `make flat-timing` |
+| slew | 320 ps | tile within it; **cluster 113 pins over, worst 520.5 ps at `res_data[213]`** | sign-off electrical |
+| tile size | about 26,000 instances | 29,119 placed cells (hold buffers 2,606 of them) | sign-off; plan, size by origin |
+| top's own size | about 14,000 instances | 16,329 standard cells (hold buffers 2,816) | `make layout-targets` |
+| tile outline | 2:1 at 52%, at most 8,900 um2 | 132.84 x 66.42 um (8,823 um2), 51.69% | `make layout-targets`; sign-off goals |
+| cluster outline | at most 92,000 um2 | 583.254 x 156.6 um (91,338 um2) | sign-off goals |
+| SLVT share | at most 25% per level | tile 0%; top 191 of 16,329 (1.17%) | `make layout-targets` |
+| skew in a tile | 80 ps | 29.1 ps at SS, 23.2 ps at FF in every tile instance, flat | `make flat-timing` |
+| skew across the cluster | 100 ps | 69.0 ps at SS, 56.0 ps at FF over 33,374 `clk` registers; 4.4 ps on `hclk` | `make flat-timing` |
+| power | power-virus workload draws the most | virus: tile 15.88 mW, cluster 143.18 mW; sustained: tile 13.96 mW, cluster 126.65 mW | sign-off; `make ir-sustained` |
+| IR share, cluster grid | 1.0% at power-virus power | 0.92% (6.43 mV) | sign-off ir |
+| IR share, tile | 0.6% at power-virus power | 0.29% (2.01 mV) | sign-off ir |
+| IR at every cell | 3% at 1.25 times virus power | worst 1.51% (`g_tile[5].u_tile`, VDD; 1.21% at the power) | `make ir-table` |
+| IR at clock-tree cells | 2% at 1.25 times virus power | worst 1.48% (`g_tile[5].u_tile`, VDD) | `make ir-table` |
 | throughput per tile | 4 gates, 1 row, 1 word per cycle | 4, 1, 1 | bench `test=sustained` in sign-off |
 | latency, tile port to tile port | at most 5 cycles | 4 | bench `test=sustained` in sign-off |
-| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30 and 20 of 20; cluster 30 of 30 and 20 of 20 | sign-off mutants, run F and run 5 |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| static IR drop | 3% at 1.25 times power-virus power (2.4% per cell at the power) | tile 0.27% over its pins (run F); cluster 0.77% at the bumps (run 5); per tile instance at most 1.04% under the power-virus workload and 1.10% under the sustained one (run 5) | sign-off, `make ir-sustained`, `make ir-table` |
-| power | power-virus workload | tile 11.6 mW (run F); cluster 104.5 mW, 93.1 mW of it in the tiles (run 5); sustained: tile 12.5 mW, cluster 112.8 mW | sign-off, `make ir-sustained` |
-| spine routing | no overflow | global route overflow 0, no router markers | `cluster_route` run 5 |
-| flat timing, both modes | closed | PASS at SS and FF in func and shift (figures above) | `make flat-timing`, run 5 |
-| scan shift through every chain | passes on the final netlist | tile 1,928 and 1,928; cluster chains 0 to 7 of 4,170 to 4,172 and chain 8 of 101, 33,475 flops, pass | `scripts/scan_shift.sh`, run F and run 5 |
-| DRC and LVS | clean | the deck's 258 rules with no judged marker on the windows that sign-off draws (tile 36 of 98, cluster 189 of 944; 451,754 cluster markers in 15 rules that stock blocks break too are not judged by the tool); 0 shorts, 0 opens (29,003 and 16,967 nets) | sign-off drc and lvs, run F and run 5 |
+| mutants, coverage | as the limits | 100% of mutants, 100% of lines and branches | sign-off |
+| scan shift through every chain | passes on the final netlists | tile 2 chains of 1,928; cluster 9 chains, 33,475 flops | `scripts/scan_shift.sh` |
+| four-state reset | no control output unknown | pass | `make reset-xcheck` |
+| DRC and LVS | clean | clean at both levels | sign-off drc, lvs |
+
+The per-instance IR table of both levels and both workloads is the document
+"Per-instance static IR drop" in `doc/`.
+
+## Closed and open
+
+Closed: the tile's sign-off (run F, rebuilt and compared with its record); at the
+cluster, every sign-off check except electrical (setup, hold, clocks, power, IR, drc,
+lvs, equivalence, bench, mutants, coverage, crossings); the project's checks on both
+final netlists (four-state reset, scan shift through every chain, flat timing and skew in
+both modes at SS and FF, layout targets, the per-instance IR table for both workloads);
+the hand-off views of both levels (`make handoff`, listed in run record `release`).
+
+Open, with figures from run 6 and the rebuild at commit 1f41740:
+
+- **Cluster slew (pending sign-off item `tre_cluster:electrical`).** 113 pins over the
+  320 ps limit at SS, worst `res_data[213]` at 520.5 ps: 95 output ports and 18 buffers
+  behind input ports on the south edge. With M7 at 28 pairs per bump pitch, the pitch
+  that brought the cluster grid's drop under its new 1.0% share, the global router takes
+  569 of the 707 south nets through the tile channels on M2 and M3 instead of over the
+  bottom tiles on M7, and those wires (5.75 kOhm and 39.1 fF on `res_data[213]`) set the
+  slew; stronger drivers leave 40 pins over. At 24 pairs the global route still detours
+  341 nets; the spine's M5 pitch does not matter (572 at 5.4 um). The grid and the
+  south nets' routing must be settled together (`cluster_route`, "Run 6").
+- **No release.** `make signoff` from an empty build folder ran once (run record
+  `release`) and ended with the cluster not signed off; release 1.0 waits for a rebuild
+  in which both levels pass.
+- **Hold margin at the cluster.** Sign-off hold is +2.7 ps at FF in run 6 (run 5:
+  +11.3 ps), on a port input path; flat hold is +6.9 ps.
+- **Instance count.** 29,119 cells per tile and 16,329 in the top (about 249,000 in the
+  cluster) against estimates of 26,000 and 14,000; the hold buffers make most of the
+  difference (the plan's size by origin). `WINDOW_DEPTH` = 15 came nearest the estimate
+  at placement.
+- **Virus power window.** The power virus is judged over its steady state (181.5 to
+  3,687.5 ns); over its whole run the tile draws 14.38 mW and the cluster 129.66 mW, still more
+  than any other bench run (`make workload-power`; sustained 12.54 and 113.85 mW).
+- **IR table model.** The per-instance IR table adds each tile instance's worst pin drop
+  to the tile's own drop at one node per tile; clock-tree cells are traced through
+  buffers, inverters, delay cells and clock gates only.
+- **Timing views.** The cluster's Liberty views are written in functional mode only; the
+  hand-off picks each view's reference pins across corners. In run 6's cluster views
+  the `clk` maximum clock-tree path is shorter than the minimum (306.9 against 467.8 ps
+  rising at SS), and the `clk` pin load reads 14.3 fF against run 5's 18.5 fF; neither
+  cause was examined, and the integration notes tell the chip flow to use the mean
+  arrivals.
+- **Flat against sign-off setup.** On the same `cap_data[39]` input path flat timing
+  reads +4.0 ps and the cluster's sign-off +28.0 ps; the difference was not examined.
+
+## Tools
+
+The installed `signoff` command is the project's sign-off and is required; only its
+`SIGNOFF PASS` signs a level off.
+The flow also needs Yosys (with `read_slang`), OpenROAD and OpenSTA (`sta`),
+Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), the ASAP7
+platform under `$FLOW_HOME/platforms/asap7`, `make`, `python3` and `jq`.
+
+The project's own checks cover what sign-off does not measure:
+
+| command | what it checks |
+|---|---|
+| `make reset-xcheck` | four-state simulation of the cluster: no control output unknown after reset |
+| `scripts/scan_shift.sh --level LEVEL --netlist ...` | a pattern shifted through every scan chain of a final netlist |
+| `make flat-timing` | flat timing across the hierarchy (the cluster's netlist with every tile's) and skew, in `func` and `shift` at SS and FF |
+| `make layout-targets` | outline, utilization, SLVT share and pin clearance of each final layout |
+| `make ir-sustained` | sign-off's power and IR under the sustained workload |
+| `make ir-table` | the per-instance IR table of both levels and both workloads, against 3% and 2% at 1.25 times power-virus power; fails when the virus draws less than the sustained workload |
+| `make workload-power` | sign-off power of every long bench run against the power virus |
+| `make handoff` | the hand-off views of each level, with a manifest; fails on a missing or empty view |
+| `make pictures` | the layout pictures and IR maps in `runs/` |
+
+Each of them is shown failing on a bad input in `tests/cases/`, which `make ci` and
+`make check-cases` run.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the bench, its mutants and coverage through `signoff`, the four-state
+reset check and the failing cases of the project's own checks, the tile flow through
+placement with its constraint and floorplan checks, `signoff run --early` on the
+placed tile and on the synthesized cluster, and ends with a line of passes and
+failures.
+
+Flow stages, each saving its database in `build/LEVEL/` and rerunning only when
+the hash of its inputs, the tools and the thread count changes:
+
+    make synth|floorplan|place|check|cts|grt|route|eco|finish LEVEL=tre_tile|tre_cluster THREADS=8
+
+`finish` writes `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.spef`,
+`6_final.gds`, the abstract `LEVEL.lef` and a timing view for each corner
+(`LEVEL_ss.lib`, `LEVEL_ff.lib`, `LEVEL_tt.lib`, each written in a session of its
+own and without the ports' driving cell).
+The cluster reads the tile's views from `TILE_VIEWS` (default `build/tre_tile`).
+The layouts of record are built with `THREADS=14` for the tile and `THREADS=8` for
+the cluster; the router repeats its result exactly only at the same count.
+
+    make signoff
+
+builds both levels from RTL to GDS at those counts, runs `signoff run` on each, and
+then every project check above and the hand-off; the tile's sign-off and checks run
+beside the cluster's layout, and the cluster's checks beside its sign-off. It ends with
+one line for each of its 15 steps and fails if any fails. It takes about
+four hours (13,961 s for the rebuild at commit 1f41740) and is not part of CI.
 
 ## Layout of the repository
 
@@ -62,95 +163,9 @@ ECO) and from the project's own checks run on them.
 | `tb/` | reference model and the self-checking cluster testbench |
 | `designs/` | design descriptions of both levels for sign-off |
 | `sdc/` | constraints by level and mode (`func`, `shift`) |
-| `flow/` | the Tcl flow library (`flow/lib`), stage scripts and per-level setup, floorplan, clock and ECO files |
-| `scripts/` | the project's own checks and the CI script |
-| `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's locked limits |
-| `doc/` | the plan, the interface specification, the review table and integration notes |
-| `runs/` | the run table, run records and layout pictures |
+| `flow/` | the Tcl flow library (`flow/lib`), stage scripts and per-level setup, floorplan, grid, pin, clock and ECO files, and the hand-off scripts |
+| `scripts/` | the project's own checks, the make signoff and CI scripts, and the picture, table and hand-off generators |
+| `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's locked limits, `pending` lists unmet sign-off items |
+| `doc/` | the plan, the interface specification, the review table, the integration notes and the per-instance IR table |
+| `runs/` | the run table, run records, sign-off records and layout pictures |
 | `tests/` | inputs for the project's own checks (`tests/cases/`) |
-
-## Tools
-
-The installed `signoff` command is the project's sign-off and is required.
-The flow also needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus
-Verilog, KLayout with its Python module (`$PYTHON_EXE`), the ASAP7 platform under
-`$FLOW_HOME/platforms/asap7`, `make`, `python3` and `jq`.
-
-## Commands
-
-The test command, which CI runs through `.ci/run`:
-
-    make ci
-
-It runs the bench, its mutants and coverage through `signoff`, the four-state
-reset check and the failing cases of the project's own checks (reset, scan shift,
-floorplan, flat timing, layout targets and IR table), the tile flow through
-placement with its constraint and floorplan checks, `signoff run --early` on the
-placed tile and on the synthesized cluster, and ends with a line of passes and
-failures.
-
-Flow stages, each saving its database in `build/LEVEL/` and rerunning only when
-the hash of its inputs changes:
-
-    make synth|floorplan|place|check|cts|grt|route|eco|finish LEVEL=tre_tile|tre_cluster THREADS=8
-
-`finish` writes `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.spef`,
-`6_final.gds`, the abstract `LEVEL.lef` and a timing view for each corner
-(`LEVEL_ss.lib`, `LEVEL_ff.lib`, `LEVEL_tt.lib`, each written in a session of its
-own and without the ports' driving cell).
-The cluster reads the tile's views from `TILE_VIEWS` (default `build/tre_tile`).
-
-The layouts of record were built with `THREADS=14` for the tile and `THREADS=8` for
-the cluster; the router repeats its result exactly only at the same count, and
-`make signoff` uses these counts (`TILE_THREADS`, `CLUSTER_THREADS`).
-
-`make signoff` builds both levels to GDS, runs `signoff run` on each, and then the
-project's own checks: the four-state reset simulation, scan shift through every
-chain of both final netlists (`scripts/scan_shift.sh`), flat timing and skew in
-both modes at SS and FF (`make flat-timing`), the layout targets (`make
-layout-targets`) and the per-instance IR table (`make ir-table`).
-It takes hours and is not part of CI.
-Its first run on the built layouts (commit 19c41b3) found two faults, both fixed:
-its verdict test compared the tool's last line with `SIGNOFF PASS` exactly, where the
-tool writes `SIGNOFF PASS LEVEL: ...`, so it would have refused every pass; and the
-exported `ECO_REPAIR` default of the outer make (0, for the tile) reached the cluster's
-make and rebuilt the cluster's route ECO without its repair. That run was stopped in the
-cluster's sign-off; the cluster's ECO was built again with the repair (byte-identical to
-the recorded layout). Run again at commit 2852553 (`make signoff THREADS=12`, on the
-built layouts with every stage up to date), it ended `signoff: 11 passed, 0 failed`: SIGNOFF
-PASS for both levels with their records compared, and every project check passing
-(`cluster_route`, "make signoff"). A run from an empty `build/` was not made.
-
-## Open items and known weaknesses
-
-`signoff/pending` is empty: no sign-off item of either level is unmet. These remain:
-
-- **Flow timing against sign-off.** The route ECO's view of run 5 (its routed database,
-  the flow's extraction read back) gives setup +48.5 ps at SS, as sign-off did on run 5,
-  and hold +1.4 ps at FF against sign-off's +4.8 ps: the flow's extraction leaves a few
-  picoseconds of hold pessimism at the port inputs, which the ECO's 10 ps hold margin
-  covers. Before commit 2fc8f58 the finish stage timed on the parasitics that extraction left
-  in its session, which read run 5's final layout 118 ps too good in setup and 23 ps too
-  bad in hold (`cluster_route`, "Run 5 with its route ECO, recorded").
-- **West pins.** The west pins of the cluster are placed clear of the supply straps but
-  not of their via pads; the finish stage shortens the four pins that end too near a pad,
-  where the pin placement itself should avoid those tracks.
-- **Instance count.** The final tile has 29,119 placed cells against an estimate of
-  about 26,000, and the top 16,270 standard cells against about 14,000; the whole
-  cluster thus holds about 249,000 cells against about 222,000. `WINDOW_DEPTH` = 15 was
-  chosen as the depth whose placed tile came nearest the estimate (25,698 instances at
-  placement, `tile_first_placement`); the clock tree and hold repair added the rest.
-- **Slew headroom.** The cluster's worst slew pin is 315.4 ps at SS against the 320 ps
-  limit (`u_ingress.u_skid_gate.icg_sector0/SE`), 4.6 ps of margin.
-
-History that explains the bench: the fill step of `test=reset_both` failed with the
-simulator seeds 4 and 7 because bundles issue to all tiles together, and a tile with more
-result words waiting than the others stopped them short of full. The step now drains
-every result port with the instruction stream paused before it holds `res_ready` low, and
-checks the count again after its wait. The last surviving mutant was a lost reset of a
-tile's egress FIFO count (`fifo_count` in `tre_egress`), which a reset in traffic cannot
-expose; the minimum power-up reset (`test=reset_both`) therefore starts with every result
-port ready, so that a count that the reset leaves sends words that no bundle emitted.
-
-The cluster's run history (runs 3 to 5, the slew misses of run 4 from the router's
-detours around the bottom tiles, and the route ECO) is in `runs/cluster_route.rst`.
