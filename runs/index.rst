@@ -240,3 +240,33 @@ Rows that reached sign-off give the figures of its recorded run.
      - not run
      - 572 of 707 south nets through the channels
      - ``cluster_route``
+   * - trial: run 6 with M7 at 20 pairs
+     - cluster
+     - global route
+     - +48.0 ps
+     - 0
+     - +0.5 ps
+     - 0
+     - not run
+     - 118 of 707 south nets through the channels
+     - ``cluster_route``
+   * - trial: run 6 with M7 at 16 pairs (run 5's pitch)
+     - cluster
+     - global route
+     - +25.8 ps
+     - 0
+     - -6.0 ps
+     - 0
+     - not run
+     - 119 of 707 south nets through the channels
+     - ``cluster_route``
+   * - trial: run 6 with the bottom channels' M2 to M6 held back
+     - cluster
+     - global route, GRT-0116
+     - not timed
+     - not timed
+     - not timed
+     - 5,959 (546 on M7)
+     - not run
+     - run 6's clock-tree database
+     - ``cluster_route``

@@ -70,9 +70,12 @@ Open, with figures from run 6 and the rebuild at commit 1f41740:
   that brought the cluster grid's drop under its new 1.0% share, the global router takes
   569 of the 707 south nets through the tile channels on M2 and M3 instead of over the
   bottom tiles on M7, and those wires (5.75 kOhm and 39.1 fF on `res_data[213]`) set the
-  slew; stronger drivers leave 40 pins over. At 24 pairs the global route still detours
-  341 nets; the spine's M5 pitch does not matter (572 at 5.4 um). The grid and the
-  south nets' routing must be settled together (`cluster_route`, "Run 6").
+  slew; stronger drivers leave 40 pins over. Trials at global route counted 341 such
+  nets at 24 pairs and 118 at 20 pairs (119 at run 5's 16), but the grid study puts 20
+  pairs over the 1.0% share; the spine's M5 pitch plays no part (572 at 5.4 um), and
+  holding the channels back leaves M7 over the tiles in overflow. No uniform M7 pitch
+  tried meets both the share and the routing; the grid and the south nets' routing must
+  be settled together (`cluster_route`, "Run 6").
 - **No release.** `make signoff` from an empty build folder ran once (run record
   `release`) and ended with the cluster not signed off; release 1.0 waits for a rebuild
   in which both levels pass.
