@@ -889,11 +889,12 @@ Known limitations and open items
    * - slew headroom
      - In run 5 the worst slew pin was a test enable on the scan-enable net
        (``u_ingress.u_skid_gate.icg_sector0/SE``), 315.4 ps at SS against the 320 ps
-       limit. In run 6 the planned scan-enable tree drives it, and no pin of the tree is
-       among the 113 over the limit.
+       limit. In run 6 the planned scan-enable tree drives it: on sign-off's layout and
+       SS parasitics in shift mode, the worst slew over the 2,687 ``SE`` pins of the top
+       is 73.6 ps (``u_status.counter[400]_reg/SE``).
      - ``cluster_route`` runs 5 and 6
-     - The sign-off's slew report lists only pins over the limit, so the tree's margin
-       in run 6 is not known.
+     - Met in shift mode, 246 ps of margin. In functional mode the enable is held
+       constant by case analysis and was not measured on its own.
    * - revised IR split and power virus
      - Run 5 and the first sign-off of run F were held to the earlier split (cluster
        1.4%, tile 1.0%) under the earlier virus, which drew less than the sustained
