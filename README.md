@@ -30,7 +30,7 @@ by the project's checks in that rebuild.
 |---|---|---|---|
 | core clock | 1.0 GHz at SS | tile setup +11.2 ps; cluster +23.8 ps in func and +94.8 ps in shift; flat +4.0 ps in func | sign-off; `make flat-timing` |
 | hold | 8 ps uncertainty | tile +6.5 ps at FF; cluster +2.7 ps at FF in both modes; flat +6.9 ps | sign-off; `make flat-timing` |
-| slew | 320 ps | tile within it; **cluster 113 pins over, worst 520.5 ps at `res_data[213]`** | sign-off electrical |
+| slew | 320 ps | tile within it; **cluster 113 pins over, worst 520.5 ps at `res_data[213]`**; the top's scan-enable pins at most 73.6 ps in shift | sign-off electrical; OpenSTA on sign-off's layout |
 | tile size | about 26,000 instances | 29,119 placed cells (hold buffers 2,606 of them) | sign-off; plan, size by origin |
 | top's own size | about 14,000 instances | 16,329 standard cells (hold buffers 2,816) | `make layout-targets` |
 | tile outline | 2:1 at 52%, at most 8,900 um2 | 132.84 x 66.42 um (8,823 um2), 51.69% | `make layout-targets`; sign-off goals |
