@@ -32,15 +32,15 @@ tre_tile,bench_sustained_to_ns,1350.5
 tre_tile,bench_virus_active_cycles,3506
 tre_tile,bench_virus_from_ns,181.5
 tre_tile,bench_virus_to_ns,3687.5
-tre_tile,cell_area_um2,4381.9
+tre_tile,cell_area_um2,4376.76
 tre_tile,core_area_um2,8538.05
 tre_tile,die_area_um2,8823.23
 tre_tile,excepted_endpoints,4
 tre_tile,exceptions,4
-tre_tile,hold_slack_ns,0.006462
+tre_tile,hold_slack_ns,0.006516
 tre_tile,period_ns,1
-tre_tile,power_mw,15.8834
-tre_tile,setup_slack_ns,0.011185
+tre_tile,power_mw,15.8776
+tre_tile,setup_slack_ns,0.011998
 tre_tile,synth_cells,26668
 tre_tile,timed_endpoints,15618
-tre_tile,wire_length_um,252530
+tre_tile,wire_length_um,252523

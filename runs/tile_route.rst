@@ -395,3 +395,57 @@ The 36 more endpoints are the clock gates' ``SE`` pins, now timed from the port 
 mode, and the worst shift setup path ends at one of them (4 ns of input delay). Every
 other figure equals run F's. ``scripts/scan_shift.sh`` through the tile's two chains and
 ``make reset-xcheck`` pass.
+
+Run H: the ``scan_en`` port buffer
+----------------------------------
+
+Run H is ``make finish LEVEL=tre_tile THREADS=8`` at commit 89842ba, whose placement
+stage lifts the functional case analysis on ``scan_en`` around ``buffer_ports`` (commit
+535708f). Synthesis and floorplan were reused from run G (same hashes); placement and
+every later stage ran again, beside other runs (place 457 s, tree 238 s, global route
+176 s, route 5,490 s with 0 markers, finish 217 s). Global route gave +48.8 ps of setup
+at SS and +8.8 ps of hold at FF; the shift-mode hold repair again found nothing to do
+(10.0 ps before and after).
+
+The final netlist has the port feed one cell only::
+
+    BUFx8_ASAP7_75t_R input5115 (.A(scan_en),
+
+``signoff run signoff/tre_tile.toml --record -j 3`` first failed only because the pending
+row of the item no longer applied ("nothing fails under the pending row
+tre_tile:electrical: remove the row"). With the row removed, the same command gave::
+
+    PASS  electrical   13 of 13 items passed, 540 s
+    SIGNOFF PASS tre_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run G
+     - run H
+   * - setup at SS / TT / FF, func
+     - +11.2 / +261.5 / +309.3 ps
+     - +12.0 / +262.4 / +308.7 ps
+   * - setup at SS / TT / FF, shift
+     - +4,590.8 / +4,916.0 / +5,099.5 ps
+     - +4,269.7 / +4,638.6 / +4,844.7 ps
+   * - hold at SS / TT / FF, both modes
+     - +23.2 / +12.2 / +6.5 ps
+     - +22.8 / +11.5 / +6.5 ps
+   * - slew at SS, worst pin
+     - within 320 ps
+     - 277.8 ps (``crossbar._08728_/A1``)
+   * - placed cells, cell area
+     - 4,381.9 um2
+     - 29,090, 4,376.8 um2
+   * - power, power-virus workload; IR
+     - 15.88 mW
+     - 15.88 mW; 0.28% (1.93 mV, limit 0.6%)
+   * - timed endpoints
+     - 15,618
+     - 15,618
+
+The worst shift setup path still ends at a clock gate's ``SE`` pin, now through the port
+buffer. ``scripts/scan_shift.sh`` through both chains (65 s) and ``make ir-sustained
+IR_LEVELS=tre_tile`` (708 s) pass on run H.
