@@ -39,7 +39,11 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"} {
   # placement estimate read the crossbar inputs' slew a quarter below the extracted one
   # (300 against 388 ps at SS), so the slew limit keeps a margin.
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-  repair_timing -setup -setup_margin $eco_route_setup_margin -repair_tns 100 -max_utilization $eco_max_utilization
+  # Removing a buffer merges two routed nets, which the incremental global router could
+  # not join on cluster run 8 (GRT-0703 at the first move, on an ICG enable path), so
+  # buffers stay.
+  repair_timing -setup -setup_margin $eco_route_setup_margin -repair_tns 100 -max_utilization $eco_max_utilization \
+    -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
   repair_shift_hold $eco_hold_margin
 
