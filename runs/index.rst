@@ -291,3 +291,23 @@ Rows that reached sign-off give the figures of its recorded run.
      - 307 of 708 south nets round the tiles; 14 south outputs over 320 ps at SS on
        global-route wires, none with ``BUFx16f`` drivers
      - ``cluster_route``
+   * - tile run H
+     - tile
+     - sign-off (SIGNOFF PASS)
+     - +12.0 ps
+     - 0
+     - +6.5 ps
+     - 0
+     - 0
+     - 4,376.8 um2 of cells, 29,090 placed cells
+     - ``tile_route``
+   * - cluster run 8
+     - cluster
+     - sign-off (electrical: ``res_data[97]`` slew 323.7 ps)
+     - +0.05 ps
+     - 0
+     - +13.3 ps
+     - 0
+     - 0
+     - 17,236 cells in the top
+     - ``cluster_route``

@@ -105,10 +105,14 @@ else
 
     # The kit models every cell under its RVT name only, and the Vt flavours share their
     # function, so a copy of each netlist is simulated with RVT cell names.
+    # Both levels' final netlists are named 6_final.v, so each copy is numbered.
     mkdir -p "$work/netlist"
+    rm -f "$work"/netlist/*.v
+    index=0
     for file in "${netlists[@]}"; do
         [ -f "$file" ] || fail "netlist $file not found"
-        renamed=$work/netlist/$(basename "$file")
+        index=$((index + 1))
+        renamed=$work/netlist/${index}_$(basename "$file")
         sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$file" > "$renamed" || fail "cannot read $file"
         sources+=("$renamed")
     done
