@@ -11,52 +11,47 @@ has no macros. The RTL is frozen at commit f6d33c9.
 
 ![The cluster by unit: eight tiles in two rows around the spine, the M7 to M9 grid, the bumps by net and the pin segments](runs/tre_cluster_units.png)
 
-**Status.** Neither level is signed off, and no release has been made.
+**Status.** The tile is signed off; the cluster is not, and no release has been made.
 
-* The tile (`tile_route` run G, built from RTL at commit d97dd67) passes every sign-off
-  check but one item of electrical: the `scan_en` port meets three scan flops with no
-  buffer between. The shift constraints now time every register, with `scan_en` held at
-  the registers' `SE` pins instead of the port, so the port counts as switching. The
-  flow places the port buffer from commit 535708f on, and the item stands in
-  `signoff/pending` until the next layouts of both levels. Every other figure of run G
-  equals run F's.
-* The cluster's layout of record is `cluster_route` run 7, built from RTL on run G's
-  views with the mended core port, the new constraints and the south-net changes that
-  answer run 6's slew miss (M7 at 24 pairs, no M2 or M3 for south detours, `BUFx16f`
-  south drivers). It is routed, and its route ECO and sign-off have not been run to
-  the end. Run 6, whose figures fill the table below, failed electrical on 113 slew
-  pins and was built from the RTL before commit f6d33c9.
+* The tile's layout of record is `tile_route` run H (`make finish LEVEL=tre_tile
+  THREADS=8` at commit 89842ba). Its sign-off gives SIGNOFF PASS in both modes, with
+  every register timed in shift mode and a buffer at the `scan_en` port.
+* The cluster's layout of record is `cluster_route` run 8 (`make finish
+  LEVEL=tre_cluster THREADS=12` at commit 89842ba on run H's views, its route ECO and
+  finish at commit 806384e). Its sign-off gives SIGNOFF FAIL on one electrical item:
+  `res_data[97]` reaches 323.7 ps of slew at SS against the 320 ps limit. Every other
+  check passes, and the item stands in `signoff/pending`.
+* The four-state reset check fails on the final netlists: in functional mode each
+  `scan_out` pin repeats the last register of its chain, and chains of `clk` end on
+  data registers without a reset (see "Closed and open").
 
 ## Targets and results
 
-The cluster's figures and those of the project's checks come from the rebuild at
-commit 1f41740 (run record `release`), where the cluster is `cluster_route` run 6 and
-the tile run F. The tile's sign-off figures are run G's, which equal run F's but for
-shift setup and the `scan_en` port. Run 6's shift-mode figures cover only the
-registers outside clock gates, which the old shift constraints left timed.
+Sign-off figures are those of tile run H and cluster run 8. A check of the project's own
+that has not been run on them names the run whose figure is given.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | tile setup +11.2 ps in func, +4,590.8 ps in shift with every register timed; cluster +23.8 ps in func and +94.8 ps in shift (run 6); flat +4.0 ps in func | sign-off; `make flat-timing` |
-| hold | 8 ps uncertainty | tile +6.5 ps at FF in both modes, every register timed; cluster +2.7 ps at FF (run 6); flat +6.9 ps in both modes, every register timed | sign-off; `make flat-timing` |
-| slew | 320 ps | tile within it; **cluster 113 pins over, worst 520.5 ps at `res_data[213]`**; the top's scan-enable pins at most 73.6 ps in shift | sign-off electrical; OpenSTA on sign-off's layout |
-| tile size | about 26,000 instances | 29,119 placed cells in run F (hold buffers 2,606 of them) | sign-off; plan, size by origin |
-| top's own size | about 14,000 instances | 16,329 standard cells (hold buffers 2,816) | `make layout-targets` |
-| tile outline | 2:1 at 52%, at most 8,900 um2 | 132.84 x 66.42 um (8,823 um2), 51.69% | `make layout-targets`; sign-off goals |
+| core clock | 1.0 GHz at SS | tile setup +12.0 ps in func, +4,269.7 ps in shift; cluster +0.05 ps in func (an `instr_valid` input path), +87.4 ps in shift; every register timed in both modes | sign-off |
+| hold | 8 ps uncertainty | tile +6.5 ps at FF in both modes; cluster +13.3 ps at FF in both modes | sign-off |
+| request-data bound of the clock crossing | 1,880 ps | cluster +87.4 ps at SS in both modes | sign-off |
+| slew | 320 ps | tile worst 277.8 ps; **cluster 1 pin over, `res_data[97]` at 323.7 ps** | sign-off electrical |
+| tile size | about 26,000 instances | 29,090 placed cells (run H) | sign-off |
+| top's own size | about 14,000 instances | 17,236 standard cells (run 8) | `make layout-targets` |
+| tile outline | 2:1 at 52%, at most 8,900 um2 | 132.84 x 66.42 um (8,823 um2), 51.63% | `make layout-targets`; sign-off goals |
 | cluster outline | at most 92,000 um2 | 583.254 x 156.6 um (91,338 um2) | sign-off goals |
-| SLVT share | at most 25% per level | tile 0%; top 191 of 16,329 (1.17%) | `make layout-targets` |
-| skew in a tile | 80 ps | 29.1 ps at SS, 23.2 ps at FF in every tile instance, flat | `make flat-timing` |
-| skew across the cluster | 100 ps | 69.0 ps at SS, 56.0 ps at FF over 33,374 `clk` registers; 4.4 ps on `hclk` | `make flat-timing` |
-| power | power-virus workload draws the most | virus: tile 15.88 mW, cluster 143.18 mW; sustained: tile 13.96 mW, cluster 126.65 mW | sign-off; `make ir-sustained` |
-| IR share, cluster grid | 1.0% at power-virus power | 0.92% (6.43 mV) | sign-off ir |
-| IR share, tile | 0.6% at power-virus power | 0.29% (2.01 mV) | sign-off ir |
-| IR at every cell | 3% at 1.25 times virus power | worst 1.51% (`g_tile[5].u_tile`, VDD; 1.21% at the power) | `make ir-table` |
-| IR at clock-tree cells | 2% at 1.25 times virus power | worst 1.48% (`g_tile[5].u_tile`, VDD) | `make ir-table` |
+| SLVT share | at most 25% per level | tile 0%; top 177 of 17,236 (1.03%) | `make layout-targets` |
+| skew in a tile | 80 ps (64 ps with 16 ps held back for IR) | not measured on run 8; 29.1 ps at SS in run 6 | `make flat-timing` |
+| skew across the cluster | 100 ps (84 ps with 16 ps held back for IR) | not measured on run 8; 69.0 ps at SS in run 6 | `make flat-timing` |
+| power | power-virus workload draws the most | virus: tile 15.88 mW, cluster 143.32 mW | sign-off |
+| IR share, cluster grid | 1.0% at power-virus power | 0.97% (6.77 mV, VSS) | sign-off ir |
+| IR share, tile | 0.6% at power-virus power | 0.28% (1.93 mV) | sign-off ir |
+| IR at every cell, at clock-tree cells | 3% and 2% at 1.25 times virus power | not measured on run 8; run 6: 1.51% and 1.48% | `make ir-table` |
 | throughput per tile | 4 gates, 1 row, 1 word per cycle | 4, 1, 1 | bench `test=sustained` in sign-off |
 | latency, tile port to tile port | at most 5 cycles | 4 | bench `test=sustained` in sign-off |
 | mutants, coverage | as the limits | 100% of mutants, 100% of lines and branches | sign-off |
-| scan shift through every chain | passes on the final netlists | tile 2 chains of 1,928; cluster 9 chains, 33,475 flops | `scripts/scan_shift.sh` |
-| four-state reset | no control output unknown | pass on the RTL, and on tile run G's final netlist under the cluster's synthesized netlist; the cluster's final netlist not yet run | `make reset-xcheck` |
+| scan shift through every chain | passes on the final netlists | tile 2 chains, 3,856 flops; cluster 9 chains, 33,507 flops | `scripts/scan_shift.sh` |
+| four-state reset | no control output unknown | **fails on the final netlists** (`scan_out` unknown in 63 of 94 samples); passes on the RTL | `make reset-xcheck` |
 | DRC and LVS | clean | clean at both levels | sign-off drc, lvs |
 
 The per-instance IR table of both levels and both workloads is the document
@@ -67,52 +62,54 @@ The per-instance IR table of both levels and both workloads is the document
 Closed: the hang after `hresetn` in mid-traffic with a tile disabled (a configuration
 that changes `TILE_ENABLE` now waits, with the issue register held, until no bundle is in
 flight, and the testbench's `reset_fabric` run checks it); shift-mode constraints that
-time every register, which sign-off reads and the hand-off SDC copies, with the unconstrained-endpoint
-check in both modes and shift-mode hold repair in the flow; the request-data bound of the
-clock crossing (1.88 ns, two core periods less 120 ps of skew); the four-state reset
-check on the final netlists in `make signoff`; the skew method (the plan's "Skew
-shares", and 16 ps held back for IR in `make flat-timing`). At the tile, every sign-off
-check but the `scan_en` port buffer item, and scan shift through both chains on run G.
+time every register, which sign-off reads and the hand-off SDC copies, with the
+unconstrained-endpoint check in both modes and shift-mode hold repair in the flow; the
+request-data bound of the clock crossing (1.88 ns, two core periods less 120 ps of
+skew); the four-state reset check on both final netlists in `make signoff`; the skew
+method (the plan's "Skew shares", and 16 ps held back for IR in `make flat-timing`); the
+tile's `scan_en` port buffer. The tile signs off, and scan shift passes through every
+chain of both levels.
 
 Open:
 
-- **`scan_en` port buffer (pending sign-off item `tre_tile:electrical`).** The tile's
-  `scan_en` port meets three scan flops beside its tree's buffer. The placement stage's
-  `buffer_ports` leaves out inputs held by case analysis, which the functional
-  constraints do to `scan_en`. The placement stage lifts that case analysis around
-  `buffer_ports` from commit 535708f (a trial placement of the tile gives `scan_en` a
-  `BUFx8` port buffer and nothing else), which takes effect at the next layouts of both
-  levels.
-- **Cluster sign-off (pending sign-off item `tre_cluster:electrical`, run 6).** Run 6
-  had 113 pins over the 320 ps slew limit at SS (worst `res_data[213]`, 520.5 ps), south
-  nets that the global router took round the bottom tiles on M2 and M3. Run 7 keeps
-  such detours on M4 to M6 and drives every south output with a `BUFx16f`; on its
-  routed and extracted wires before the route ECO one pin is over the limit at SS
-  (`res_data[38]`, 322.7 ps). Run 7's route ECO, finish, sign-off, the project's checks
-  on it and its hand-off views have not been run to the end (`cluster_route`, "Run 7").
+- **Cluster slew (pending sign-off item `tre_cluster:electrical`).** In run 8
+  `res_data[97]` reaches 323.7 ps at SS. Its `BUFx16f` driver stands in the spine, and
+  the net crosses tile 2 from north to south to its pin. The route ECO repairs on the
+  route stage's extracted wires with a 25% margin and then routes every signal net again
+  from its guide; which of the two let this pin through was not examined. The
+  same ECO on a copy of run 7 left every south pin within the limit (worst 312.0 ps).
+- **Four-state reset check on the final netlists.** `make reset-xcheck
+  NETLIST="build/tre_cluster/6_final.v build/tre_tile/6_final.v"` fails: `scan_out`
+  is unknown in 63 of 94 samples after reset. In functional mode each `scan_out` pin
+  repeats the last register of its chain, and chains of `clk` end on data registers
+  without a reset (`scan_out[6]` repeats `g_port[6].u_result_slice.out_data[20]`, which
+  the skid buffer loads without a reset). The check counts
+  `scan_out` as a control output; either the chains must end on reset registers or the
+  specification must class `scan_out` as a test output. Neither was done. The script's
+  netlist form had also compiled the same file twice, since both final netlists are
+  named `6_final.v`, and now numbers its copies.
+- **Setup margin at the cluster.** Sign-off setup at SS is +0.05 ps, on `instr_valid`
+  into the clock gates' enables in the ingress.
+- **Checks not run on run 8.** Flat timing and skew, the per-instance IR table, the
+  sustained-workload IR, workload power, the hand-off views and the layout pictures were
+  not run to the end on run 8; the figures given for them are run 6's.
 - **No release.** `make signoff` from an empty build folder ran once (run record
   `release`) and ended with the cluster not signed off; release 1.0 waits for a rebuild
   in which both levels pass.
-- **Hold margin at the cluster.** Sign-off hold is +2.7 ps at FF in run 6 (run 5:
-  +11.3 ps), on a port input path; flat hold is +6.9 ps.
-- **Instance count.** 29,119 cells per tile and 16,329 in the top (about 249,000 in the
-  cluster) against estimates of 26,000 and 14,000; the hold buffers make most of the
-  difference (the plan's size by origin). `WINDOW_DEPTH` = 15 came nearest the estimate
-  at placement.
+- **Instance count.** 29,090 cells per tile and 17,236 in the top against estimates of
+  26,000 and 14,000; the hold buffers make most of the difference (the plan's size by
+  origin). `WINDOW_DEPTH` = 15 came nearest the estimate at placement.
 - **Virus power window.** The power virus is judged over its steady state (181.5 to
-  3,687.5 ns); over its whole run the tile draws 14.38 mW and the cluster 129.66 mW, still more
-  than any other bench run (`make workload-power`; sustained 12.54 and 113.85 mW).
+  3,687.5 ns); over its whole run it still draws more than any other bench run (run 6,
+  `make workload-power`).
 - **IR table model.** The per-instance IR table adds each tile instance's worst pin drop
   to the tile's own drop at one node per tile; clock-tree cells are traced through
   buffers, inverters, delay cells and clock gates only.
 - **Timing views.** The cluster's Liberty views are written in functional mode only; the
   hand-off picks each view's reference pins across corners. In run 6's cluster views
   the `clk` maximum clock-tree path is shorter than the minimum (306.9 against 467.8 ps
-  rising at SS), and the `clk` pin load reads 14.3 fF against run 5's 18.5 fF; neither
-  cause was examined, and the integration notes tell the chip flow to use the mean
-  arrivals.
-- **Flat against sign-off setup.** On the same `cap_data[39]` input path flat timing
-  reads +4.0 ps and the cluster's sign-off +28.0 ps; the difference was not examined.
+  rising at SS); the cause was not examined, and the integration notes tell the chip
+  flow to use the mean arrivals.
 
 ## Tools
 
