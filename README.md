@@ -21,6 +21,10 @@ has no macros. The RTL is frozen at commit f6d33c9.
   finish at commit 806384e). Its sign-off gives SIGNOFF FAIL on one electrical item:
   `res_data[97]` reaches 323.7 ps of slew at SS against the 320 ps limit. Every other
   check passes, and the item stands in `signoff/pending`.
+* `make flat-timing` fails on run 8. In func mode the cluster's `instr_valid` input
+  path into the ingress's clock-gate enables reads -22.3 ps of setup at SS flat, against
+  +0.05 ps in sign-off. In shift mode 16,472 `clk` register pins have no clock arrival
+  flat (see "Closed and open").
 * The four-state reset check fails on the final netlists: in functional mode each
   `scan_out` pin repeats the last register of its chain, and chains of `clk` end on
   data registers without a reset (see "Closed and open").
@@ -32,8 +36,8 @@ that has not been run on them names the run whose figure is given.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | tile setup +12.0 ps in func, +4,269.7 ps in shift; cluster +0.05 ps in func (an `instr_valid` input path), +87.4 ps in shift; every register timed in both modes | sign-off |
-| hold | 8 ps uncertainty | tile +6.5 ps at FF in both modes; cluster +13.3 ps at FF in both modes | sign-off |
+| core clock | 1.0 GHz at SS | tile setup +12.0 ps in func, +4,269.7 ps in shift; cluster +0.05 ps in func (an `instr_valid` input path), +87.4 ps in shift; every register timed in both modes; **flat -22.3 ps in func** on the same input path | sign-off; `make flat-timing` |
+| hold | 8 ps uncertainty | tile +6.5 ps at FF in both modes; cluster +13.3 ps at FF in both modes; flat +6.5 ps at FF in func | sign-off; `make flat-timing` |
 | request-data bound of the clock crossing | 1,880 ps | cluster +87.4 ps at SS in both modes | sign-off |
 | slew | 320 ps | tile worst 277.8 ps; **cluster 1 pin over, `res_data[97]` at 323.7 ps** | sign-off electrical |
 | tile size | about 26,000 instances | 29,090 placed cells (run H) | sign-off |
@@ -41,8 +45,8 @@ that has not been run on them names the run whose figure is given.
 | tile outline | 2:1 at 52%, at most 8,900 um2 | 132.84 x 66.42 um (8,823 um2), 51.63% | `make layout-targets`; sign-off goals |
 | cluster outline | at most 92,000 um2 | 583.254 x 156.6 um (91,338 um2) | sign-off goals |
 | SLVT share | at most 25% per level | tile 0%; top 177 of 17,236 (1.03%) | `make layout-targets` |
-| skew in a tile | 80 ps (64 ps with 16 ps held back for IR) | not measured on run 8; 29.1 ps at SS in run 6 | `make flat-timing` |
-| skew across the cluster | 100 ps (84 ps with 16 ps held back for IR) | not measured on run 8; 69.0 ps at SS in run 6 | `make flat-timing` |
+| skew in a tile | 80 ps (64 ps with 16 ps held back for IR) | 31.1 ps at SS, 24.2 ps at FF in every tile instance, flat | `make flat-timing` |
+| skew across the cluster | 100 ps (84 ps with 16 ps held back for IR) | 78.0 ps at SS, 64.2 ps at FF over 33,406 `clk` registers; 3.6 ps on `hclk` | `make flat-timing` |
 | power | power-virus workload draws the most | virus: tile 15.88 mW, cluster 143.32 mW | sign-off |
 | IR share, cluster grid | 1.0% at power-virus power | 0.97% (6.77 mV, VSS) | sign-off ir |
 | IR share, tile | 0.6% at power-virus power | 0.28% (1.93 mV) | sign-off ir |
@@ -88,11 +92,22 @@ Open:
   specification must class `scan_out` as a test output. Neither was done. The script's
   netlist form had also compiled the same file twice, since both final netlists are
   named `6_final.v`, and now numbers its copies.
-- **Setup margin at the cluster.** Sign-off setup at SS is +0.05 ps, on `instr_valid`
-  into the clock gates' enables in the ingress.
-- **Checks not run on run 8.** Flat timing and skew, the per-instance IR table, the
-  sustained-workload IR, workload power, the hand-off views and the layout pictures were
-  not run to the end on run 8; the figures given for them are run 6's.
+- **Setup at the cluster's `instr_valid` input.** Sign-off setup at SS is +0.05 ps, on
+  `instr_valid` into the clock gates' enables in the ingress, and `make flat-timing`
+  reads the same path at -22.3 ps in func mode at SS and fails. Run 6 showed the same
+  kind of gap on a `cap_data` input path (flat +4.0 ps, sign-off +28.0 ps); its cause
+  was not examined.
+- **Flat timing in shift mode.** `make flat-timing` finds no `clk` arrival at 16,472
+  register pins in shift mode at SS, about 2,059 in each tile instance. The likely cause,
+  not yet confirmed: the cluster's shift constraints hold each tile's `scan_en` pin at 1,
+  which is right while the tile is a hardened block, but in the flat netlist the
+  constant reaches the tiles' clock gates' `SE` pins, and OpenSTA passes no clock edge
+  through a gate whose `SE` is held at 1. The script would then have to apply the tile's
+  own shift constants inside each tile instance. That was not done, so flat shift
+  timing is not measured on run 8 (sign-off times every register in shift mode at both
+  levels).
+- **Checks not run to the end on run 8.** The per-instance IR table, workload power,
+  the hand-off views and the layout pictures; the figures given for them are run 6's.
 - **No release.** `make signoff` from an empty build folder ran once (run record
   `release`) and ended with the cluster not signed off; release 1.0 waits for a rebuild
   in which both levels pass.
