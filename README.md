@@ -50,7 +50,7 @@ that has not been run on them names the run whose figure is given.
 | power | power-virus workload draws the most | virus: tile 15.88 mW, cluster 143.32 mW | sign-off |
 | IR share, cluster grid | 1.0% at power-virus power | 0.97% (6.77 mV, VSS) | sign-off ir |
 | IR share, tile | 0.6% at power-virus power | 0.28% (1.93 mV) | sign-off ir |
-| IR at every cell, at clock-tree cells | 3% and 2% at 1.25 times virus power | not measured on run 8; run 6: 1.51% and 1.48% | `make ir-table` |
+| IR at every cell, at clock-tree cells | 3% and 2% at 1.25 times virus power | worst 1.54% for both (`g_tile[1].u_tile`, VDD; 1.23% at the power) | `make ir-table` |
 | throughput per tile | 4 gates, 1 row, 1 word per cycle | 4, 1, 1 | bench `test=sustained` in sign-off |
 | latency, tile port to tile port | at most 5 cycles | 4 | bench `test=sustained` in sign-off |
 | mutants, coverage | as the limits | 100% of mutants, 100% of lines and branches | sign-off |
@@ -106,8 +106,8 @@ Open:
   own shift constants inside each tile instance. That was not done, so flat shift
   timing is not measured on run 8 (sign-off times every register in shift mode at both
   levels).
-- **Checks not run to the end on run 8.** The per-instance IR table, workload power,
-  the hand-off views and the layout pictures; the figures given for them are run 6's.
+- **Checks not run to the end on run 8.** Workload power (`make workload-power`) and
+  the hand-off views (`make handoff`); the workload figures given are run 6's.
 - **No release.** `make signoff` from an empty build folder ran once (run record
   `release`) and ended with the cluster not signed off; release 1.0 waits for a rebuild
   in which both levels pass.
