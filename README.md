@@ -106,8 +106,8 @@ Open:
   own shift constants inside each tile instance. That was not done, so flat shift
   timing is not measured on run 8 (sign-off times every register in shift mode at both
   levels).
-- **Checks not run to the end on run 8.** Workload power (`make workload-power`) and
-  the hand-off views (`make handoff`); the workload figures given are run 6's.
+- **Workload power not run on run 8.** `make workload-power` had not ended; the workload
+  figures given are run 6's. `make handoff` passed on run H and run 8.
 - **No release.** `make signoff` from an empty build folder ran once (run record
   `release`) and ended with the cluster not signed off; release 1.0 waits for a rebuild
   in which both levels pass.
