@@ -10,54 +10,59 @@ The chip places four such blocks beside its trace memory.
 Function, ports and registers are specified in the interface specification, and the
 floorplan and clocking are derived in the cluster plan.
 
-Figures on this page come from one ``make signoff`` of the committed flow at commit
-1f41740, started from an empty build folder (run record ``release``).
-That build made the tile again as ``tile_route`` run F, which passes sign-off with run F's
-recorded figures, and the cluster as ``cluster_route`` run 6 on that tile's views.
-The figures of the project's own checks (flat timing, scan shift, per-instance IR and
-layout targets) come from the same build.
-That build predates the core port's hold on ``TILE_ENABLE`` changes (interface
-specification, section Configuration transfer) and the shift constraints that time every
-register, so its shift-mode sign-off figures cover only the registers outside clock
-gates.
-The tile built with both (``tile_route`` run G) gives run F's figures, and fails one
-electrical item, the ``scan_en`` port without a buffer, which the new shift constraints
-bring to light (see Known limitations and open items).
-The cluster built with both (``cluster_route`` run 7) has not been through sign-off.
+Figures on this page come from the two layouts of record, the tile's ``tile_route`` run H
+and the cluster's ``cluster_route`` run 8, which was built on run H's views.
+Both were made by ``make finish`` at commit 89842ba, except that the cluster's route ECO
+and finish stage ran at commit 806384e, whose route ECO keeps the buffers of the routed
+database in its setup repair.
+Neither layout comes from a ``make signoff`` rebuild from an empty build folder.
+The figures of the project's own checks (flat timing, scan shift, the four-state reset
+check, per-instance IR, layout targets and the hand-off views) come from the same two
+layouts.
+A figure from any other run names that run.
 
-The cluster layout of the committed flow is not signed off.
-Run 6's sign-off gives SIGNOFF FAIL on the electrical check and on the record check, and
-every other check passes.
-The electrical check finds 113 pins over the specification's 320 ps slew limit at SS,
-the worst at ``res_data[213]`` with 520.5 ps.
-With M7 at 28 pairs per bump pitch, the global router sends 569 of the 707 south nets
-through the channels between the tiles on M2 and M3 instead of over the bottom tiles on
-M7, and those long wires set the slew (``res_data[213]`` carries 5.75 kOhm and 39.1 fF of
-wire).
-The record check compared run 6 with run 5's recorded figures, which the reworked power
-virus and the new layout move.
-The slew miss is open and is listed with the pending sign-off items (see Known
-limitations and open items).
+The tile is signed off.
+Run H's sign-off gives SIGNOFF PASS with 27 checks passing, and scan shift passes
+through both of its chains.
 
-The last signed-off cluster layout is ``cluster_route`` run 5 with its route ECO.
-Run 6 differs from it in these points:
+The cluster is not signed off.
+Run 8's sign-off gives SIGNOFF FAIL on the electrical check alone, and the other 28
+checks pass.
+One pin is over the specification's 320 ps slew limit at SS in both modes, the output
+``res_data[97]`` with 323.7 ps (317.9 ps at TT and 314.6 ps at FF).
+Flat timing across the hierarchy is not closed in either mode.
+In functional mode ``instr_valid`` misses setup by 22.3 ps at SS, and in shift mode the
+registers behind the tiles' clock gates are left untimed.
+The four-state reset check also fails on the final netlists, because each ``scan_out``
+pin is unknown after reset.
+These items are described under Known limitations and open items.
 
-* M7 straps at 28 pairs per bump pitch (16 in run 5)
-* the spine's M5 straps at 2.7 um (5.4 um in run 5)
-* south pins 0.1 um clear of the M7 straps (0.3 um in run 5)
-* west pins placed clear of the supply via pads (run 5 shortened four pins instead)
-* a planned scan-enable buffer tree (run 5 left the scan enable to the electrical repair)
-* the reworked power virus in sign-off
+Run 8 differs from ``cluster_route`` run 6, the cluster of the previous rebuild, in these
+points:
 
-Every cluster figure below is run 6's unless a run is named with it.
+* M7 straps at 24 pairs per bump pitch (28 in run 6)
+* M2 and M3 kept out of the strip below the bottom tiles, the three channels between
+  them and the column west of them in global routing, so that a south net that goes
+  round a tile runs on M4 to M6
+* every buffer that drives a south output made a ``BUFx16f`` in the clock-tree stage
+  (273 of them)
+* the core port's hold on ``TILE_ENABLE`` changes (interface specification, section
+  Configuration transfer)
+* shift constraints that hold ``scan_en`` at the registers' ``SE`` pins, so that every
+  register is timed in shift mode
+* a bound of 1,880 ps on the request data of the clock crossing in both modes
+
+The tile's run H differs from run F, the tile of the previous rebuild, in its shift
+constraints and in a buffer at its ``scan_en`` port, which the placement stage now places
+(``input5115``, a ``BUFx8``).
 
 Views
 -----
 
 ``make handoff`` writes one package for each level into ``build/handoff/LEVEL/``, the tile
 first, from the final stage of that level's build.
-The packages of the rebuild at commit 1f41740 hold the tile of run F and the cluster of
-run 6, which is not signed off.
+The packages hold the tile of run H, which is signed off, and the cluster of run 8, which
+is not.
 The views are named after the level's top cell (``tre_tile`` or ``tre_cluster``).
 
 .. list-table::
@@ -101,12 +106,11 @@ every arc.
 No timing view is written for shift mode.
 The timing views declare ``VDD`` and ``VSS`` as plain input pins without arcs.
 Their cell area is the area of the cells inside the level, not its outline.
-The tile's views give 4,381.5 um2 (run F).
-The cluster's views give 37,528.4 um2 (run 6).
-That figure counts each tile instance at the tile view's 4,381.5 um2 and leaves
-2,476.3 um2 for the top's own cells, where run 5's views gave the top's cells alone
-(2,456.4 um2).
-Sign-off measures 2,480.8 um2 of standard cells in the top in run 6.
+The tile's views give 4,376.4 um2 (run H).
+The cluster's views give 37,613.1 um2 (run 8).
+That figure counts each tile instance at the tile view's 4,376.4 um2 and leaves
+2,602.1 um2 for the top's own cells.
+Sign-off measures 2,605.1 um2 of standard cells in the top in run 8.
 
 Each constraints file is the project's ``sdc/LEVEL.MODE.sdc`` with the sign-off helper
 replaced by what it set up: propagated clocks, and a fixed reference pin for the port
@@ -149,6 +153,8 @@ Pins
 ----
 
 Every signal pin lies on the south or the west edge, and none on the north or east edge.
+In run 8 ``make layout-targets`` finds all 842 signal pin shapes clear of the supply
+shapes on their layers.
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +195,9 @@ west end to 2 um inside its east end.
 within 1.5 um of the die's centre line at x 291.627, between segments 3 and 4.
 The segment bounds and the order are fixed by the die.
 The positions inside a segment follow the free M7 tracks, so they move with the M7 pitch.
-Every south pin of run 6 is at least 0.1 um from the nearest M7 strap.
+Every south pin of run 8 is at least 0.1 um from the nearest M7 strap.
 
-.. list-table:: South pins in run 6 (x of the pin's centre line in um)
+.. list-table:: South pins in run 8 (x of the pin's centre line in um)
    :header-rows: 1
 
    * - bank
@@ -201,47 +207,47 @@ Every south pin of run 6 is at least 0.1 um from the nearest M7 strap.
      - ``res_*``
    * - 0
      - 0 to 72.907
-     - 2.576 to 16.912
-     - 17.040 to 43.856
-     - 45.520 to 70.672
+     - 2.896 to 17.488
+     - 17.680 to 42.960
+     - 44.752 to 70.032
    * - 1
      - 72.907 to 145.814
-     - 75.792 to 90.256
-     - 90.320 to 116.944
-     - 117.072 to 143.760
+     - 75.792 to 90.448
+     - 90.704 to 117.456
+     - 117.648 to 142.928
    * - 2
      - 145.814 to 218.720
-     - 149.008 to 163.472
-     - 165.072 to 188.560
-     - 190.160 to 215.312
+     - 148.688 to 163.408
+     - 163.600 to 190.352
+     - 190.608 to 215.824
    * - 3
      - 218.720 to 291.627
-     - 222.224 to 236.624
-     - 236.752 to 261.776
-     - 263.376 to 288.528
+     - 221.584 to 236.240
+     - 236.496 to 261.648
+     - 263.376 to 288.720
    * - 4
      - 291.627 to 364.534
-     - 293.712 to 308.048
-     - 308.176 to 336.528
-     - 336.656 to 361.744
+     - 294.480 to 309.136
+     - 309.392 to 336.208
+     - 336.400 to 361.680
    * - 5
      - 364.534 to 437.440
-     - 366.928 to 381.328
-     - 382.992 to 409.808
-     - 409.936 to 435.024
+     - 367.376 to 382.032
+     - 382.288 to 409.040
+     - 409.232 to 434.576
    * - 6
      - 437.440 to 510.347
-     - 440.144 to 454.544
-     - 454.672 to 481.360
-     - 483.024 to 508.240
+     - 440.272 to 454.992
+     - 455.248 to 482.000
+     - 482.192 to 507.472
    * - 7
      - 510.347 to 583.254
-     - 513.360 to 527.760
-     - 527.888 to 552.848
-     - 554.512 to 579.664
+     - 513.232 to 527.824
+     - 528.016 to 553.296
+     - 555.088 to 580.368
 
-In run 6 the centre pins stand at x 290.128 (``instr_valid``), 290.256 (``instr_ready``),
-291.984 (``clk``) and 292.112 (``rst_n``).
+In run 8 the centre pins stand at x 290.320 (``instr_valid``), 290.704 (``instr_ready``),
+292.560 (``clk``) and 292.944 (``rst_n``).
 
 West edge
 ~~~~~~~~~
@@ -249,13 +255,13 @@ West edge
 The west pins run north to south in the order below, each bus from its highest bit.
 The pin placement leaves out every M4 track whose pin would come within 40 nm of a
 supply via pad, so the pins are not evenly spaced.
-In run 6 neighbouring pins stand 0.528 to 0.864 um apart.
+In run 8 neighbouring pins stand 0.528 to 0.864 um apart.
 
 .. list-table:: West pins, north to south
    :header-rows: 1
 
    * - ports
-     - y in run 6 (um)
+     - y in run 8 (um)
    * - ``hclk``
      - 117.660
    * - ``hresetn``
@@ -317,7 +323,8 @@ unrotated with bump (*i*, *j*) at the position below in the block's own coordina
 
 The tile pitch does not match the bump pitch, so each tile instance sees a different
 bump pattern.
-The document "Per-instance static IR drop" lists each instance's pattern with its drop on each rail.
+The document "Per-instance static IR drop" lists each instance's pattern with its drop on
+each rail.
 
 Supply pins and grid
 ~~~~~~~~~~~~~~~~~~~~
@@ -330,9 +337,9 @@ The abstract holds 93 VDD straps from x 3.75 and 92 VSS straps from x 6.75, beca
 last VSS strap would leave the die.
 Each 16 um pad covers three straps of its own net, except the two VSS pads of column 11,
 which cover two.
-The abstract of run 6 obstructs M1 to M9 from the origin to (583.187, 156.339).
+The abstract of run 8 obstructs M1 to M9 from the origin to (583.144, 156.339).
 
-.. list-table:: Grid of run 6
+.. list-table:: Grid of run 8
    :header-rows: 1
 
    * - layer
@@ -355,7 +362,7 @@ The abstract of run 6 obstructs M1 to M9 from the origin to (583.187, 156.339).
      - north to south over the whole block, onto the tile supply pins and the spine's M6
      - 0.544 um
      - 0.192 um
-     - 1.786 um, 28 pairs per bump pitch (3.125 um in run 5)
+     - 2.083 um, 24 pairs per bump pitch (28 in run 6)
    * - M6
      - west to east in the spine and the west block
      - 0.288 um
@@ -365,7 +372,7 @@ The abstract of run 6 obstructs M1 to M9 from the origin to (583.187, 156.339).
      - north to south in the spine and the west block
      - 0.12 um
      - 0.072 um
-     - 2.7 um (5.4 um in run 5)
+     - 2.7 um
    * - M1, M2
      - rails of the spine and west block rows
      - 0.018 um
@@ -429,8 +436,6 @@ The bench's power virus (``test=virus``) alternates each slot between the parity
 and its inverse at every bundle, and its power is counted over its steady state (181.5 to
 3,687.5 ns of the run).
 The sustained workload is also counted over its steady state (327.2 to 1,350.5 ns).
-Run 5 and the first sign-off of run F used an earlier power virus, which kept one parity
-table in every slot.
 
 .. list-table:: Power
    :header-rows: 1
@@ -441,22 +446,19 @@ table in every slot.
      - run
    * - power virus
      - 15.88 mW
-     - 143.18 mW, 127.07 mW of it in the tiles
-     - sign-off of ``tile_route`` run F and ``cluster_route`` run 6
+     - 143.32 mW, 127.02 mW of it in the tiles
+     - sign-off of ``tile_route`` run H and ``cluster_route`` run 8
    * - sustained workload
-     - 13.96 mW
-     - 126.65 mW, 111.71 mW of it in the tiles
-     - ``make ir-sustained`` on run F and run 6
-   * - earlier power virus
-     - 11.6 mW
-     - 104.5 mW, 93.1 mW of it in the tiles
-     - sign-off of ``tile_route`` run F and ``cluster_route`` run 5
+     - 13.95 mW
+     - 126.66 mW, 111.64 mW of it in the tiles
+     - ``make ir-sustained`` on run H and run 8
 
 The power virus draws more than the sustained workload at both levels.
-``make workload-power`` measured every long bench run on the rebuilt netlists over its
-whole run (run record ``release``): the virus draws 14.38 mW at the tile and 129.66 mW
-at the cluster over its whole run, the sustained workload 12.54 and 113.85 mW, the
-random runs at most 8.40 and 75.59 mW, and every other run less.
+The power of every long bench run over its whole run (``make workload-power``) was not
+measured on run H and run 8.
+On tile run F and cluster run 6 (run record ``release``) the virus drew 14.38 mW at the
+tile and 129.66 mW at the cluster over its whole run, the sustained workload 12.54 and
+113.85 mW, the random runs at most 8.40 and 75.59 mW, and every other run less.
 
 .. list-table:: Worst static drop
    :header-rows: 1
@@ -466,32 +468,32 @@ random runs at most 8.40 and 75.59 mW, and every other run less.
      - sustained workload
      - run
    * - cluster grid, worst tile pin
-     - 0.92% (6.43 mV, VDD, ``g_tile[5]``)
-     - 0.81% (5.66 mV, VDD, ``g_tile[5]``)
-     - ``cluster_route`` run 6
+     - 0.97% (6.77 mV, VSS, ``g_tile[3]``)
+     - 0.85% (5.96 mV, VSS, ``g_tile[3]``)
+     - ``cluster_route`` run 8
    * - cluster grid, worst top cell
-     - 0.64% (4.50 mV, VDD)
-     - 0.58% (4.08 mV, VDD)
-     - ``cluster_route`` run 6
+     - 0.69% (4.83 mV, VDD)
+     - 0.60% (4.21 mV, VSS)
+     - ``cluster_route`` run 8
    * - tile grid, fed at its pins
-     - 0.29% (2.01 mV, VDD)
-     - 0.27% (1.91 mV, VSS)
-     - ``tile_route`` run F
+     - 0.28% (1.93 mV, VDD)
+     - 0.26% (1.83 mV, VDD)
+     - ``tile_route`` run H
    * - sum in a tile instance, every cell
-     - 1.21% (8.44 mV, VDD, ``g_tile[5]``)
-     - 1.07% (7.48 mV, VDD, ``g_tile[5]``)
-     - ``make ir-table`` on run F and run 6
+     - 1.24% (8.67 mV, VSS, ``g_tile[3]``)
+     - 1.10% (7.73 mV, VDD, ``g_tile[1]``)
+     - ``make ir-table`` on run H and run 8
    * - sum in a tile instance, clock-tree cells
-     - 1.18% (8.29 mV, VDD, ``g_tile[5]``)
-     - 1.07% (7.46 mV, VDD, ``g_tile[5]``)
-     - ``make ir-table`` on run F and run 6
+     - 1.23% (8.62 mV, VDD, ``g_tile[1]``)
+     - 1.10% (7.70 mV, VDD, ``g_tile[1]``)
+     - ``make ir-table`` on run H and run 8
 
 Every figure is inside its share and its bar.
-At 1.25 times the power virus's power the worst sums are 1.51% at every cell and 1.48%
+At 1.25 times the power virus's power the worst sums are 1.55% at every cell and 1.54%
 at clock-tree cells, against the specification's 3% and 2%.
-Under the power virus the worst VSS drop at a tile pin is 0.88% (6.17 mV, ``g_tile[7]``).
-The grid study on run 5 (run record ``cluster_route``, section Grid study) had given
-6.42 mV at the worst tile pin for this grid.
+Under the power virus the worst VDD drop at a tile pin is 0.96% (6.70 mV, ``g_tile[1]``).
+The grid study for 24 pairs (run record ``cluster_route``, section Run 7) had given
+6.69 mV on VDD and 6.76 mV on VSS at the worst tile pin.
 
 Clocks
 ------
@@ -531,7 +533,7 @@ Clocks
      - 8 ps
 
 Both modes apply 5% on-chip variation, early and late, on cells and nets.
-The clock pins load 14.3 fF (``clk``) and 4.9 fF (``hclk``) at SS in the run 6 timing
+The clock pins load 23.3 fF (``clk``) and 5.2 fF (``hclk``) at SS in the run 8 timing
 views.
 ``hclk`` clocks only the 101 flops of the west block.
 
@@ -556,64 +558,63 @@ The timing views carry the clock's insertion delay as ``min_clock_tree_path`` an
      - run
    * - cluster ``clk``
      - SS
-     - 494.8 ps
-     - 31.4 ps (1,140 registers)
-     - 467.8 and 306.9 ps
-     - ``cluster_route`` run 6
+     - 502.1 ps
+     - 25.8 ps (1,140 registers)
+     - 470.2 and 316.6 ps
+     - ``cluster_route`` run 8
    * - cluster ``clk``
      - TT
-     - 376.1 ps
-     - 27.3 ps
-     - 353.9 and 239.9 ps
-     - ``cluster_route`` run 6
+     - 379.8 ps
+     - 21.5 ps
+     - 354.0 and 247.2 ps
+     - ``cluster_route`` run 8
    * - cluster ``clk``
      - FF
-     - 308.0 ps
-     - 25.0 ps
-     - 288.9 and 201.4 ps
-     - ``cluster_route`` run 6
+     - 309.7 ps
+     - 19.1 ps
+     - 287.4 and 207.2 ps
+     - ``cluster_route`` run 8
    * - cluster ``hclk``
      - SS
-     - 74.7 ps
-     - 2.4 ps (89 registers)
-     - 70.4 and 79.5 ps
-     - ``cluster_route`` run 6
+     - 75.2 ps
+     - 1.8 ps (89 registers)
+     - 71.0 and 79.1 ps
+     - ``cluster_route`` run 8
    * - cluster ``hclk``
      - TT
-     - 55.9 ps
-     - 2.3 ps
-     - 52.3 and 60.0 ps
-     - ``cluster_route`` run 6
+     - 56.1 ps
+     - 1.9 ps
+     - 52.7 and 59.3 ps
+     - ``cluster_route`` run 8
    * - cluster ``hclk``
      - FF
      - 45.0 ps
-     - 2.3 ps
-     - 41.7 and 48.6 ps
-     - ``cluster_route`` run 6
+     - 2.1 ps
+     - 41.8 and 47.7 ps
+     - ``cluster_route`` run 8
    * - tile ``clk``
      - SS
-     - 234.4 ps
-     - 14.8 ps (281 registers)
-     - 195.9 and 235.3 ps
-     - ``tile_route`` run F
+     - 234.5 ps
+     - 14.7 ps (281 registers)
+     - 195.8 and 237.4 ps
+     - ``tile_route`` run H
    * - tile ``clk``
      - TT
-     - 174.2 ps
-     - 11.9 ps
-     - 147.3 and 179.1 ps
-     - ``tile_route`` run F
+     - 174.3 ps
+     - 11.7 ps
+     - 147.4 and 180.8 ps
+     - ``tile_route`` run H
    * - tile ``clk``
      - FF
-     - 140.0 ps
-     - 10.5 ps
-     - 119.3 and 147.8 ps
-     - ``tile_route`` run F
+     - 140.1 ps
+     - 10.2 ps
+     - 119.5 and 149.0 ps
+     - ``tile_route`` run H
 
-In run 6's cluster views the rising ``max_clock_tree_path`` arc of ``clk`` is shorter
-than the rising ``min_clock_tree_path`` arc at every corner (306.9 against 467.8 ps at
-SS), and so is the falling one at TT and FF.
-Run 5's views did not show this (454.6 and 505.0 ps rising at SS), and the ``hclk`` arcs
-of run 6 do not show it.
+In run 8's cluster views the ``max_clock_tree_path`` arc of ``clk`` is shorter than the
+``min_clock_tree_path`` arc at every corner and on both edges (316.6 against 470.2 ps
+rising and 330.0 against 498.3 ps falling at SS), as it was in run 6.
+The ``hclk`` arcs do not show it.
 The cause was not examined.
 Until it is, the mean arrivals above are the figures to use for ``clk``.
 
@@ -626,7 +627,7 @@ instance on the tile's SPEF, and holds 16 ps of each limit back for the IR drop 
 clock-tree cells, which its libraries leave out (cluster plan, section Skew shares).
 Skew at TT was not measured.
 
-.. list-table:: Flat clock arrival and skew in ``cluster_route`` run 6
+.. list-table:: Flat clock arrival and skew in ``cluster_route`` run 8
    :header-rows: 1
 
    * - registers
@@ -634,34 +635,45 @@ Skew at TT was not measured.
      - skew at SS
      - arrival at FF
      - skew at FF
-   * - every ``clk`` register (33,374)
-     - 474.1 to 543.1 ps
-     - 69.0 ps
-     - 292.2 to 348.2 ps
-     - 56.0 ps
+   * - every ``clk`` register (33,406)
+     - 476.3 to 554.3 ps
+     - 78.0 ps
+     - 290.6 to 354.8 ps
+     - 64.2 ps
    * - the ``clk`` registers of one tile instance (3,856)
-     - 488.9 to 543.1 ps over the eight
-     - 29.1 ps
-     - 305.6 to 348.2 ps over the eight
-     - 23.2 ps
+     - 491.2 to 554.3 ps over the eight
+     - 31.1 ps
+     - 303.5 to 354.8 ps over the eight
+     - 24.2 ps
    * - every ``hclk`` register (101)
-     - 72.7 to 77.1 ps
-     - 4.4 ps
-     - 42.8 to 47.3 ps
-     - 4.5 ps
+     - 73.4 to 76.8 ps
+     - 3.4 ps
+     - 42.9 to 46.5 ps
+     - 3.6 ps
 
-The cluster's ``clk`` skew was 56.6 ps at SS in run 5.
-The clock slew at any register pin of the cluster is at most 38.9 ps at TT (run 6), and of
-the tile 20.6 ps (run F).
+Every skew is inside its limit less the 16 ps held back (64 ps in a tile, 84 ps across
+the cluster).
+The clock slew at any register pin of the top is at most 44.1 ps at TT (run 8), and of
+the tile 20.9 ps (run H).
 
-The same runs of ``make flat-timing`` close timing across the hierarchy in both modes.
-In functional mode the worst setup slack is +4.0 ps at SS, from ``cap_data[39]`` into
-the capture slice of tile 1, and the worst hold slack is +6.9 ps at FF, inside
-``g_tile[1]``.
-Shift mode gives +94.8 ps of setup at SS and the same +6.9 ps of hold at FF, with every
-register timed.
-Sign-off reads +28.0 ps on the same ``cap_data[39]`` path, and the difference was not
-examined.
+The same runs of ``make flat-timing`` do not close timing across the hierarchy.
+In functional mode the worst setup slack at SS is -22.3 ps, from ``instr_valid`` into the
+ingress clock-gate enable ``u_ingress.u_head_gate.icg_sector1/ENA``, and the worst hold
+slack at FF is +6.5 ps, inside ``g_tile[7]``.
+Sign-off reads +0.05 ps on the same ``instr_valid`` path.
+Flat timing counts the input's 350 ps budget from the clock pin of a tile register
+(``g_tile[3].u_tile/queue.entry[782]_reg``, 556.2 ps at SS), where sign-off counts it from
+a register of the top (``g_port[6].u_capture_slice.out_data[13]_reg``, 533.8 ps).
+In shift mode 16,472 ``clk`` registers get no clock arrival, which are exactly the 2,059
+registers behind the clock gates of each tile instance.
+The shift constraints hold each tile's ``scan_en`` pin at 1, and in the flat netlist the
+constant most likely reaches those gates' ``SE`` pins, through which OpenSTA passes no
+clock.
+Over the registers that it does time, shift mode gives +87.4 ps of setup at SS on the
+request-data bound and +8.4 ps of hold at FF, inside ``g_tile[0]``.
+The skew figures above are those of functional mode.
+Over the registers that it times, shift mode gives the same figures across the cluster
+and 29.9 ps at SS and 22.8 ps at FF in each tile instance.
 
 Resets
 ------
@@ -760,7 +772,7 @@ protocol, and the handshake inputs also reach the enables of their clock gates.
 In shift mode every other port also has 4 ns in and out on its own clock.
 ``haddr[1:0]``, ``haddr[31:8]``, ``htrans[0]``, ``hburst`` and ``hprot`` are not decoded
 and reach no register.
-The worst port slacks of run 6 at sign-off are listed below.
+The worst port slacks of run 8 at sign-off are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -769,20 +781,26 @@ The worst port slacks of run 6 at sign-off are listed below.
      - slack
      - path
    * - input setup at SS
-     - +28.0 ps
-     - ``cap_data[39]`` into the capture slice of tile 1
+     - +0.05 ps
+     - ``instr_valid`` into the ingress clock-gate enable
+       ``u_ingress.u_head_gate.icg_sector1/ENA``
    * - input hold at FF
-     - +2.7 ps
-     - ``instr_data[58]`` into ``u_ingress.skid_data[58]_reg``
+     - +20.6 ps
+     - ``cap_data[43]`` into ``g_port[1].u_capture_slice.spare_data[11]_reg``
    * - output setup at SS
-     - +154.0 ps
-     - ``g_port[2].u_result_slice.out_data[30]_reg`` to ``res_data[94]``
+     - +248.3 ps
+     - ``g_port[2].u_result_slice.out_data[14]_reg`` to ``res_data[78]``
    * - output hold at FF
-     - +45.8 ps
-     - ``g_port[4].u_result_slice.out_data[17]_reg`` to ``res_data[145]``
+     - +35.5 ps
+     - ``g_port[6].u_result_slice.out_data[10]_reg`` to ``res_data[202]``
 
-The output slacks include the transitions of up to 520.5 ps at the ``res_data`` pins
-that the open slew item leaves (see Known limitations and open items).
+``instr_valid`` meets the specification's 350 ps input budget at SS with 0.05 ps to
+spare in sign-off, and flat timing, which counts the budget from a tile register, finds
+it 22.3 ps short (see Skew).
+Until that is closed, the chip should deliver ``instr_valid`` at least 22.3 ps earlier
+than its budget allows.
+The output slacks include the transition of 323.7 ps at ``res_data[97]`` that the open
+slew item leaves (see Known limitations and open items).
 
 Scan
 ----
@@ -797,22 +815,22 @@ Every flop of both levels is a scan flop, and every clock gate's test enable is
      - ports
      - clock
      - contents, scan-in first
-     - flops in run 6
+     - flops in run 8
    * - *k* = 0 to 7
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
      - tile *k*'s chain 0 and chain 1 (1,928 flops each), then the share of the top's
        ``clk`` flops nearest tile *k*
-     - 4,172 (4,170 in chain 1)
+     - 4,176 (4,174 in chain 1)
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``hclk``
      - every ``hclk`` flop of the west block
      - 101
 
-The chains hold 33,475 flops, every flop of the block.
+The chains hold 33,507 flops, every flop of the block.
 ``scripts/scan_shift.sh`` shifts through the tile's two chains on its final netlist
-(``tile_route`` run F) and through all nine on the cluster's (``cluster_route`` run 6), and
+(``tile_route`` run H) and through all nine on the cluster's (``cluster_route`` run 8), and
 every chain passes.
 The scan flops have only an inverting output, so a chain with an odd number of flops
 (chain 8) returns its input inverted.
@@ -832,18 +850,18 @@ The data are taken two core periods after the first edge that samples the reques
 their bound leaves 100 ps for ``clk`` skew between the synchronizer's first stage and the
 registers that take them (the cluster's skew limit) and 20 ps for ``hclk`` skew between
 the request and its data.
-In run 6, whose shift constraints left the registers behind clock gates untimed, shift
-mode has +94.8 ps of setup slack at SS, on the 2 ns bound of that time
-(``u_ahb_slave.req_index[2]_reg`` to ``u_core_port.ack_rdata[4]_reg``), and +2.7 ps of hold at
-FF.
+In run 8 shift mode has +87.4 ps of setup slack at SS on the 1,880 ps bound of the
+request data (``u_ahb_slave.req_index[2]_reg`` to ``u_core_port.ack_rdata[4]_reg``), and
++13.3 ps of hold at FF, with every register timed.
 Functional mode holds ``scan_en`` at 0 and cuts setup from ``scan_in`` and to
 ``scan_out``.
-The changes of ``scan_en`` are therefore timed in neither mode, and the functional timing
-views carry no arc on it.
-Its net is checked only for slew (at most 320 ps) and capacitance.
+The changes of ``scan_en`` are therefore timed only in shift mode, at the clock gates'
+``SE`` pins, and the functional timing views carry no arc on it.
+Its net is also checked for slew (at most 320 ps) and capacitance.
 
 The scan enable reaches every scan flop and clock gate of the top and the ``scan_en`` pins
-of the eight tiles, 2,670 loads in run 6.
+of the eight tiles, 2,726 loads in run 8 (2,659 scan flops, 59 clock gates and the eight
+tile pins).
 The flow builds its distribution as a planned buffer tree at placement, ahead of the
 electrical repair (``flow/tre_cluster/place_scan_enable.tcl``).
 The loads are split by bisection into leaf groups of at most 16 loads within 25 um of
@@ -851,10 +869,10 @@ half-perimeter, each driven by a ``BUFx4f`` at the group's centre, and the upper
 group the buffers below them the same way (12 within 80 um, 8 within 200 um, then 4) up
 to one root buffer on the port's net.
 The clock tree's copies of a clock gate take their test enable from the nearest leaf.
-In run 6 the tree has 266 ``BUFx4f`` leaves, 32 ``BUFx8``, 4 ``BUFx12f`` and one
+In run 8 the tree has 268 ``BUFx4f`` leaves, 32 ``BUFx8``, 4 ``BUFx12f`` and one
 ``BUFx16f`` root.
-In run 5 the electrical repair had built the distribution as a chain of more than fifty
-buffers, and its worst pin is the slew headroom item below.
+The electrical repair added two ``BUFx16f`` in series between the port and the root, and
+two more between the root and the ``BUFx12f`` level.
 
 Known limitations and open items
 --------------------------------
@@ -867,96 +885,77 @@ Known limitations and open items
      - run
      - status
    * - slew at the south ports
-     - 113 pins are over the specification's 320 ps slew limit at SS (61 at TT, 45 at
-       FF, the same in both modes), the worst ``res_data[213]`` at 520.5 ps. 95 of them
-       are output ports (92 ``res_data``, two ``res_valid``, one ``cap_ready``), and 18
-       are the first buffers or hold buffers behind capture-data and instruction inputs
-       (``wire8252/A`` on ``instr_data[153]``, 476.8 ps). The 28 M7 pairs per bump pitch
-       leave 0.51 um between pairs (1.85 um at run 5's 16), and the global router sends
-       569 of the 707 south nets through the channels between the tiles on M2 and M3
-       instead of over the bottom tiles on M7. ``res_data[213]`` runs 50 um west in the
-       spine, 68 um south on M3 and east along the south edge, 5.75 kOhm and 39.1 fF of
-       wire, and its slew rises from 243 ps at its buffer to 521 ps at the port. Stronger
-       drivers on the 95 nets left 43 pins over with ``BUFx12f`` and 40 with ``BUFx16f``
-       in a trial, because the wire and not the driver sets the slew.
-     - ``cluster_route`` run 6
-     - Open. Run 6's sign-off does not pass, and the item stands with the pending
-       sign-off items. Run 7 keeps such detours off M2 and M3 and drives every south
-       output with a ``BUFx16f``, and on its routed and extracted wires before the route
-       ECO one pin is over the limit at SS (``res_data[38]``, 322.7 ps); its sign-off has
-       not been run.
-   * - the tile's ``scan_en`` port
-     - The tile's ``scan_en`` port meets the ``SE`` pins of three scan flops beside the
-       buffer of its tree. With the shift constraints that time every register the port
-       switches in shift mode, and sign-off's electrical check wants a buffer at it. The
-       flow's ``buffer_ports`` leaves out inputs held by case analysis.
-     - ``tile_route`` run G
-     - Open, with the pending sign-off items. The placement stage lifts the case
-       analysis around ``buffer_ports`` from commit 535708f on, which takes effect at the
-       next layouts of both levels.
+     - One pin is over the specification's 320 ps slew limit at SS in both modes, the
+       output ``res_data[97]`` at 323.7 ps (317.9 ps at TT, 314.6 ps at FF). Its
+       ``BUFx16f`` driver stands in the spine at (263.5, 69.9) um and its pin at x
+       263.6 um, under tile 2. The net does not cross the tile on M7. It runs about
+       38 um east in the spine, south on M5 through the channel east of tile 2 and 38 um
+       west along the south strip on M4, 184 um of wire with 5.0 kOhm and 34.0 fF.
+     - ``cluster_route`` run 8
+     - Open, with the pending sign-off items. It is the only failing item of the
+       cluster's sign-off. Which of the route ECO's repair and its detailed route of
+       every net let the pin through was not examined.
+   * - flat timing across the hierarchy
+     - Functional mode misses setup at SS by 22.3 ps, from ``instr_valid`` into
+       ``u_ingress.u_head_gate.icg_sector1/ENA``, where sign-off reads +0.05 ps because
+       it counts the input budget from a register of the top and flat timing from a
+       tile register (see Skew). Shift mode leaves 16,472 tile registers without a clock
+       arrival, the 2,059 behind the clock gates of each tile instance.
+     - ``cluster_route`` run 8
+     - Open. Flat timing closes in neither mode, which the exit criteria require.
+   * - four-state reset check on the final netlists
+     - ``scan_out`` is unknown in 63 of 94 samples after reset, first at 5.0 ns. In
+       functional mode each ``scan_out`` pin repeats the last register of its chain, and
+       the ``clk`` chains end on data registers without a reset (``scan_out[6]`` repeats
+       ``g_port[6].u_result_slice.out_data[20]``). Every other control output is known
+       after reset, and the check passes on the RTL.
+     - ``tile_route`` run H, ``cluster_route`` run 8
+     - Open.
    * - flow timing against sign-off
-     - The finish stage's own timing reads setup +21.0 ps at SS and hold +10.6 ps at FF,
-       and sign-off reads +23.8 ps and +2.7 ps. The worst hold path is the same in both
-       (``instr_data[58]``), so the flow reads 7.9 ps more hold slack than sign-off there.
-       The route ECO's 10 ps hold margin covers the gap.
-     - ``cluster_route`` run 6
-     - Covered by the margin. Flat timing and sign-off also differ on ``cap_data[39]``
-       (see Skew), which was not examined.
-   * - west pins
-     - In runs 3 and 5 four west pins (``hresp``, ``hwdata[12]``, ``hwdata[13]``,
-       ``hwdata[28]``) were shortened to 0.478 um by the finish stage, 40 nm short of a
-       supply via pad. In run 6 every west pin is 0.5 um deep, and ``make
-       layout-targets`` finds all 842 signal pin shapes clear of the supply shapes on
-       their layers.
-     - ``cluster_route`` runs 3, 5 and 6
-     - Closed in run 6.
+     - The finish stage's own timing reads setup +20.6 ps at SS and hold +8.1 ps at FF,
+       and sign-off reads +0.05 ps and +13.3 ps. The worst setup path is the same in both
+       (``instr_valid`` into ``u_ingress.u_head_gate.icg_sector1/ENA``). The flow counts
+       the input budget from a clock arrival of 513.3 ps and sign-off from 533.8 ps, so
+       the flow reads 20.5 ps more setup slack there.
+     - ``cluster_route`` run 8
+     - Open. The flow's own setup figures for the inputs are not to be relied on.
+   * - ``clk`` insertion delay in the cluster's timing views
+     - The ``max_clock_tree_path`` arcs are shorter than the ``min_clock_tree_path``
+       arcs at every corner (see Insertion delay).
+     - ``cluster_route`` runs 6 and 8
+     - Open, cause not examined.
    * - instance count
-     - The tile holds 29,119 placed cells against about 26,000, the top 16,329 standard
-       cells against about 14,000, and the cluster 249,281 against about 222,000.
+     - The tile holds 29,090 placed cells against about 26,000, the top 17,236 standard
+       cells against about 14,000, and the cluster 249,956 against about 222,000.
        ``WINDOW_DEPTH`` 15 gave 25,698 at placement, and the clock tree and hold repair
        added the rest.
-     - ``tile_route`` run F, ``cluster_route`` run 6, ``tile_first_placement``
-     - Unchanged in the tile. The top held 16,270 cells in run 5.
-   * - slew headroom
-     - In run 5 the worst slew pin was a test enable on the scan-enable net
-       (``u_ingress.u_skid_gate.icg_sector0/SE``), 315.4 ps at SS against the 320 ps
-       limit. In run 6 the planned scan-enable tree drives it: on sign-off's layout and
-       SS parasitics in shift mode, the worst slew over the 2,687 ``SE`` pins of the top
-       is 73.6 ps (``u_status.counter[400]_reg/SE``).
-     - ``cluster_route`` runs 5 and 6
-     - Met in shift mode, 246 ps of margin. In functional mode the enable is held
-       constant by case analysis and was not measured on its own.
-   * - revised IR split and power virus
-     - Run 5 and the first sign-off of run F were held to the earlier split (cluster
-       1.4%, tile 1.0%) under the earlier virus, which drew less than the sustained
-       workload. In run 6 the IR checks of both levels pass under the reworked virus and
-       the split of 1.0% and 0.6% (cluster grid 0.92%, tile grid 0.29%), and the virus
-       draws more than the sustained workload (cluster 143.18 against 126.65 mW, tile
-       15.88 against 13.96 mW).
-     - ``tile_route`` run F, ``cluster_route`` runs 5 and 6
-     - Met. The virus also draws the most of every long bench run over its whole run
-       (``make workload-power``).
+     - ``tile_route`` run H, ``cluster_route`` run 8, ``tile_first_placement``
+     - The specification gives these sizes as estimates.
    * - clean rebuild
-     - ``make signoff`` at commit 1f41740 built both levels from an empty build folder.
-       The tile's sign-off and the project's checks passed, and the cluster's sign-off
-       failed on the electrical and record checks. The run ended with 14 of its 15
-       steps passing in 13,961 s.
-     - run record ``release``
-     - Done. A further clean rebuild must pass once the slew item is closed.
+     - No ``make signoff`` from an empty build folder has been run at the commits of the
+       layouts of record. The last one, at commit 1f41740 (run record ``release``), built
+       ``tile_route`` run F and ``cluster_route`` run 6.
+     - none
+     - Open. The exit criteria ask for one clean rebuild that passes.
+   * - power of every workload
+     - The power of every long bench run over its whole run was not measured on these
+       layouts. On run F and run 6 the power virus drew the most at both levels.
+     - ``tile_route`` run F, ``cluster_route`` run 6
+     - Not measured on run H and run 8.
    * - DRC coverage
      - The deck's 258 rules ran on 189 of the cluster's 944 windows and 36 of the tile's
-       98, which sign-off draws. 762,037 cluster markers in 15 rules and 18,878 tile
+       98, which sign-off draws. 664,199 cluster markers in 15 rules and 18,661 tile
        markers in 12 rules, which stock blocks break too, are not judged.
-     - ``tile_route`` run F, ``cluster_route`` run 6
+     - ``tile_route`` run H, ``cluster_route`` run 8
      - A limit of the sign-off.
    * - LVS
      - The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins
        without device extraction (0 shorts, 0 opens), and the cluster run traces each
        tile only to its pins.
-     - ``tile_route`` run F, ``cluster_route`` run 6
+     - ``tile_route`` run H, ``cluster_route`` run 8
      - A limit of the sign-off.
    * - power
      - Power is given at TT only, from activity of a run without cell delays, so glitch
        power is left out.
-     - ``tile_route`` run F, ``cluster_route`` run 6
+     - ``tile_route`` run H, ``cluster_route`` run 8
      - A limit of the sign-off.

@@ -94,9 +94,10 @@ Open:
   named `6_final.v`, and now numbers its copies.
 - **Setup at the cluster's `instr_valid` input.** Sign-off setup at SS is +0.05 ps, on
   `instr_valid` into the clock gates' enables in the ingress, and `make flat-timing`
-  reads the same path at -22.3 ps in func mode at SS and fails. Run 6 showed the same
-  kind of gap on a `cap_data` input path (flat +4.0 ps, sign-off +28.0 ps); its cause
-  was not examined.
+  reads the same path at -22.3 ps in func mode at SS and fails. Flat timing counts the
+  350 ps input budget from a tile register's clock arrival (556.2 ps), sign-off from a
+  register of the top (533.8 ps), although the plan leaves the tiles' registers out of
+  the cluster's reference; the script was not changed.
 - **Flat timing in shift mode.** `make flat-timing` finds no `clk` arrival at 16,472
   register pins in shift mode at SS, about 2,059 in each tile instance. The likely cause,
   not yet confirmed: the cluster's shift constraints hold each tile's `scan_en` pin at 1,
