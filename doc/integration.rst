@@ -33,8 +33,8 @@ One pin is over the specification's 320 ps slew limit at SS in both modes, the o
 Flat timing across the hierarchy is not closed in either mode.
 In functional mode ``instr_valid`` misses setup by 22.3 ps at SS, and in shift mode the
 registers behind the tiles' clock gates are left untimed.
-The four-state reset check also fails on the final netlists, because each ``scan_out``
-pin is unknown after reset.
+The four-state reset check also fails on the final netlists, because ``scan_out``
+is unknown after reset.
 These items are described under Known limitations and open items.
 
 Run 8 differs from ``cluster_route`` run 6, the cluster of the previous rebuild, in these
