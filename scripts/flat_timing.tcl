@@ -40,7 +40,14 @@ set tag [dict get $kit_corner_tag $corner]
 set netlists [option FLAT_NETLISTS [list build/signoff/$top/layout/final.v build/signoff/$block/layout/final.v]]
 set top_spef [option FLAT_SPEF build/signoff/$top/parasitics/$tag.spef]
 set block_spef [option FLAT_BLOCK_SPEF build/signoff/$block/parasitics/$tag.spef]
-set sdc [option FLAT_SDC sdc/$top.$mode.sdc]
+# The constraints are those that sign-off timed: the effective SDC that its timing step
+# wrote for this mode and corner, with each port budget's reference register resolved.
+# Read afresh from sdc/, the budgets would count from the mean arrival of every register,
+# the tiles' among them, where sign-off, which reads each tile as a block, counts from the
+# top's registers alone (533.8 against 556.2 ps at SS on cluster run 8).
+set sdc [option FLAT_SDC build/signoff/$top/timing/$mode/[string toupper $tag]/effective.sdc]
+# the effective SDC is written in ns; the project's own SDCs are in ps
+set sdc_time_unit [option FLAT_SDC_TIME_UNIT ns]
 set report_dir [option FLAT_REPORTS build/checks/flat_timing/$top.$mode.$corner]
 set inputs [concat $netlists [list $sdc]]
 if {$parasitics eq "spef"} {
@@ -168,10 +175,56 @@ if {$parasitics eq "spef"} {
 }
 
 # constraints of the mode, after the tree
+# A constant on a block instance's own pin is meant for the block's timing view, which
+# sign-off reads. Read flat, it would reach the cells behind the pin: the cluster's shift
+# constraints hold each tile's scan_en pin at 1, which reaches the tile's clock gates, and
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so every register
+# behind a gate would go untimed. Such constants are left out, and each block instance
+# takes its own constants below instead.
+namespace eval ::flat {
+  variable block_constants 0
+}
+rename set_case_analysis ::flat::set_case_analysis
+proc set_case_analysis {value objects} {
+  set kept {}
+  foreach object $objects {
+    if {[sta::is_object $object] && [sta::object_type $object] eq "Pin" && [get_property $object is_hierarchical]
+        && [lindex [split [get_full_name $object] /] 0] in $::instances} {
+      incr ::flat::block_constants
+      continue
+    }
+    lappend kept $object
+  }
+  if {[llength $kept]} {
+    ::flat::set_case_analysis $value $kept
+  }
+}
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
+set_cmd_units -time $sdc_time_unit
+set failed [catch {read_sdc $sdc} message]
+set_cmd_units -time ps
+rename set_case_analysis {}
+rename ::flat::set_case_analysis set_case_analysis
+if {$failed} {
   problem "$sdc not read: $message"
   finish
+}
+puts "flat_timing: $::flat::block_constants constants on block instances' pins left out"
+# The block's own shift constraints hold the SE pin of every register at 1, which the
+# top's constraints do only for the top's registers.
+if {$mode eq "shift" && [llength $instances]} {
+  set block_enables {}
+  foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "name == SE"] {
+    if {[lindex [split [get_full_name $pin] /] 0] in $instances} {
+      lappend block_enables $pin
+    }
+  }
+  if {![llength $block_enables]} {
+    problem "shift mode, and no register in a block instance has an SE pin"
+  } else {
+    set_case_analysis 1 $block_enables
+    puts "flat_timing: SE pins of [llength $block_enables] block registers held at 1"
+  }
 }
 set_propagated_clock [all_clocks]
 
