@@ -59,7 +59,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place check check-cases cts grt route eco finish clean reset-xcheck ci signoff cluster-study \
+.PHONY: synth floorplan place check check-cases cts grt route eco fix finish clean reset-xcheck ci signoff cluster-study \
   flat-timing layout-targets ir-table ir-sustained workload-bench workload-power pictures handoff handoff-cases flat-timing-cases layout-targets-cases ir-table-cases \
   check-sdc-cases
 
@@ -263,8 +263,20 @@ eco: route
 	$(call stage,5_eco,5_eco.odb,$(ECO_INPUTS),5_route,\
 	  $(if $(filter-out 0,$(ECO_REPAIR)),$(OPENROAD_RUN) flow/extract.tcl &&) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) flow/route_eco.tcl,$(ECO_PASSES))
 
-finish: eco
-	$(call stage,6_final,6_final.gds,$(FINISH_INPUTS),5_eco,\
+# output ports near the slew limit on the ECO's extracted wires: their drivers move to
+# where the wires leave the rows; then the level's own edits (flow/LEVEL/final_eco.tcl),
+# and only the nets that changed are routed again. The parasitics of the ECO's database
+# are kept under the ECO stage's hash in 5_eco.spef.key, so that a rerun reuses them.
+FIX_INPUTS = flow/final_eco.tcl $(wildcard flow/$(LEVEL)/final_eco.tcl) flow/lib/names.tcl $(LIBRARY) \
+  flow/$(LEVEL)/setup.tcl sdc/$(LEVEL).func.sdc
+fix: eco
+	$(call stage,5_fix,5_fix.odb,$(FIX_INPUTS),5_eco,\
+	  { [ "$$(cat $(BUILD)/5_eco.spef.key 2>/dev/null)" = "$$(cat $(BUILD)/5_eco.hash)" ] || \
+	    { PHASE=extract $(OPENROAD_RUN) flow/final_eco.tcl && cat $(BUILD)/5_eco.hash > $(BUILD)/5_eco.spef.key; }; } && \
+	  PHASE=fix $(OPENROAD_RUN) flow/final_eco.tcl)
+
+finish: fix
+	$(call stage,6_final,6_final.gds,$(FINISH_INPUTS),5_fix,\
 	  $(OPENROAD_RUN) flow/finish.tcl && \
 	  flow/gds.sh $(BUILD) $(TOP) $(BLOCK_VIEWS) && \
 	  CORNER=ss $(VIEW) && CORNER=ff $(VIEW) && CORNER=tt $(VIEW) && \

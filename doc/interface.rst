@@ -413,7 +413,8 @@ Ports
      - in, out
      - 9, 9
      -
-     - scan chains; chain 8 holds the ``hclk`` flops; outputs tied low in the RTL
+     - scan chains; chain 8 holds the ``hclk`` flops; outputs tied low in the RTL, and
+       held low while ``scan_en`` is low once scan is inserted
 
 Every functional output comes from a register.
 

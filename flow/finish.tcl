@@ -2,7 +2,7 @@ source flow/lib/openroad.tcl
 source flow/$level/setup.tcl
 source flow/lib/names.tcl
 
-read_stage $build_dir/5_eco.odb func 1
+read_stage $build_dir/5_fix.odb func 1
 
 # fill, as the platform fills its own blocks, in every threshold flavour, since a gap takes
 # the implant of the cells beside it (DPL-0050 otherwise)
