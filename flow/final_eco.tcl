@@ -15,14 +15,26 @@ source flow/lib/names.tcl
 # PHASE=extract writes the parasitics in a session of its own, since extraction drops the
 # router's patches from the database in memory; PHASE=fix edits and routes.
 set phase $::env(PHASE)
-read_stage $build_dir/5_eco.odb func 1
-rename_apart_from_nets
 if {$phase eq "extract"} {
+  read_stage $build_dir/5_eco.odb func 1
+  rename_apart_from_nets
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $build_dir/5_eco.spef
   exit 0
 }
+# The parasitics come before the constraints, as in sign-off: the port budgets count from
+# the registers' mean clock arrival when the SDC is read, and read_stage, which reads the
+# SDC first, measures it without wires. On cluster run 9 that reference was 20.5 ps earlier
+# than sign-off's, and the flow read the instr_valid input path at +20.6 ps where sign-off
+# read -0.1 ps.
+set ::clock_tree_built 1
+read_kit_libraries
+read_db $build_dir/5_eco.odb
+rename_apart_from_nets
 read_spef $build_dir/5_eco.spef
+read_sdc sdc/$level.func.sdc
+set_propagated_clock [all_clocks]
+set_kit_parasitics
 
 # the limit, from the level's constraints, or else the one that the timer applies at the
 # pin with the least slew slack (the libraries' default)
@@ -92,6 +104,58 @@ proc wire_crossing {net low high} {
   return $crossings
 }
 
+# Setup by threshold flavour: a cell on a path whose setup slack is under the margin takes
+# the LVT twin of its RVT master, which has the same footprint and pins, so its wires stand.
+# A swap is undone where the hold slack at the cell's output then falls under the hold
+# margin. Cells of the clock network and the path's start register are left as they are.
+# A level calls it from its own edits; it returns the swapped cells.
+proc swap_vt_for_setup {setup_margin hold_margin rounds} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped {}
+  set undone 0
+  set tried [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    # the candidates of every path first: a swap invalidates the timer's paths
+    set candidates {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                   -slack_max $setup_margin] {
+      # the data part of the path, from its end back to the start register or port
+      foreach pin [[$end path] pins] {
+        if {[$pin is_top_level_port]} break
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        # the kit's flops, latches and clock gates
+        set sequential [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]
+        if {$sequential && [sta::pin_direction $pin] eq "output"} break
+        if {$sequential || [sta::pin_direction $pin] ne "output"} continue
+        if {![regexp {_ASAP7_75t_R$} $master] || [dict exists $tried [$inst getName]]} continue
+        dict set tried [$inst getName] 1
+        lappend candidates [list [$inst getName] [get_full_name $pin]]
+      }
+    }
+    if {![llength $candidates]} break
+    foreach candidate $candidates {
+      lassign $candidate name pin_name
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      regexp {^(.+)_ASAP7_75t_R$} $master -> base
+      if {[$db findMaster ${base}_ASAP7_75t_L] eq "NULL"} continue
+      replace_cell $name ${base}_ASAP7_75t_L
+      if {[get_property [get_pins $pin_name] slack_min] < $hold_margin} {
+        replace_cell $name $master
+        incr undone
+        continue
+      }
+      lappend swapped $inst
+      utl::info FLW 151 "$name: $master to ${base}_ASAP7_75t_L"
+    }
+  }
+  utl::info FLW 147 "[llength $swapped] cells swapped to LVT for setup under [format %.1f $setup_margin] ps; $undone swaps undone for hold"
+  utl::info FLW 148 "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+  return $swapped
+}
+
 set moves {}
 foreach port [get_ports -filter "direction == output"] {
   set slew [get_property $port slew_max]
@@ -144,6 +208,11 @@ global_route -start_incremental
 set final_eco_cells {}
 set final_eco_nets {}
 level_hook final_eco
+# FINAL_ECO_DRY=1 reports what the stage would change, and writes nothing
+if {[info exists ::env(FINAL_ECO_DRY)] && $::env(FINAL_ECO_DRY) eq "1"} {
+  utl::info FLW 149 "dry run: [llength $moves] drivers to move, [llength $final_eco_cells] cells to add, [llength $final_eco_nets] nets to route again"
+  exit 0
+}
 if {![llength $moves] && ![llength $final_eco_cells] && ![llength $final_eco_nets]} {
   utl::info FLW 139 "nothing to change; database unchanged"
   write_db $build_dir/5_fix.odb
