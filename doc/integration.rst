@@ -11,33 +11,55 @@ Function, ports and registers are specified in the interface specification, and 
 floorplan and clocking are derived in the cluster plan.
 
 Figures on this page come from the two layouts of record, the tile's ``tile_route`` run H
-and the cluster's ``cluster_route`` run 8, which was built on run H's views.
-Both were made by ``make finish`` at commit 89842ba, except that the cluster's route ECO
-and finish stage ran at commit 806384e, whose route ECO keeps the buffers of the routed
-database in its setup repair.
+and the cluster's ``cluster_route`` run 10, which is built on run H's views.
+Run H was made by ``make finish`` at commit 89842ba.
+Its route ECO, final ECO and finish stages ran again at commit 0ff5e81 and wrote the same
+abstract, timing views and netlist, and its GDS was written again and signed off again.
+Run 10 takes run 8's databases up to and including the route ECO (``make finish`` at
+commit 89842ba on run H's views, and the route ECO at commit 806384e, which keeps the
+buffers of the routed database in its setup repair).
+Its final ECO stage (``make fix``, which runs ``flow/final_eco.tcl`` with the cluster's own
+edits in ``flow/tre_cluster/final_eco.tcl``) and its finish stage ran at commit 40b0119.
+Run 10 therefore has run 8's floorplan, pins, power grid and clock tree.
 Neither layout comes from a ``make signoff`` rebuild from an empty build folder.
 The figures of the project's own checks (flat timing, scan shift, the four-state reset
-check, per-instance IR, layout targets and the hand-off views) come from the same two
-layouts.
-A figure from any other run names that run.
+check and the layout targets) come from the same two layouts.
+Figures from any other run name that run.
 
-The tile is signed off.
-Run H's sign-off gives SIGNOFF PASS with 27 checks passing, and scan shift passes
-through both of its chains.
+Both levels are signed off.
+Run H's sign-off gives SIGNOFF PASS with 27 checks passing, and run 10's gives SIGNOFF
+PASS with every check passing.
+Flat timing across the hierarchy is closed in both modes (see Skew), and scan shift and the
+four-state reset check pass on both final netlists (see Scan).
 
-The cluster is not signed off.
-Run 8's sign-off gives SIGNOFF FAIL on the electrical check alone, and the other 28
-checks pass.
-One pin is over the specification's 320 ps slew limit at SS in both modes, the output
-``res_data[97]`` with 323.7 ps (317.9 ps at TT and 314.6 ps at FF).
-Flat timing across the hierarchy is not closed in either mode.
-In functional mode ``instr_valid`` misses setup by 22.3 ps at SS, and in shift mode the
-registers behind the tiles' clock gates are left untimed.
-The four-state reset check also fails on the final netlists, because ``scan_out``
-is unknown after reset.
-These items are described under Known limitations and open items.
+.. list-table:: Sign-off timing of ``cluster_route`` run 10
+   :header-rows: 1
 
-Run 8 differs from ``cluster_route`` run 6, the cluster of the previous rebuild, in these
+   * - check
+     - SS
+     - TT
+     - FF
+     - worst path at SS
+   * - setup, functional mode
+     - +29.6 ps
+     - +187.0 ps
+     - +267.0 ps
+     - the reset fan-out, ``u_reset_sync.reset_n_reg`` to ``u_status.counter[532]_reg``
+   * - setup, shift mode
+     - +87.1 ps
+     - +424.8 ps
+     - +606.5 ps
+     - the bound of the request data of the clock crossing (see Scan)
+   * - hold, both modes
+     - +38.2 ps
+     - +24.8 ps
+     - +13.2 ps
+     -
+
+The worst slew in run 10 is 301.6 ps at SS (``res_data[33]``), against the specification's
+limit of 320 ps.
+
+Run 10 differs from ``cluster_route`` run 6, the cluster of the previous rebuild, in these
 points:
 
 * M7 straps at 24 pairs per bump pitch (28 in run 6)
@@ -51,6 +73,23 @@ points:
 * shift constraints that hold ``scan_en`` at the registers' ``SE`` pins, so that every
   register is timed in shift mode
 * a bound of 1,880 ps on the request data of the clock crossing in both modes
+* the final ECO stage after the route ECO
+
+The final ECO stage reads the route ECO's database with its own extracted wires.
+It reads the wires before the constraints, as sign-off does, so that the port budgets
+count from the same mean clock arrival as in sign-off.
+In run 10 it makes the changes below, and only the 24 nets that they touch are routed
+again.
+
+* The ``BUFx16f`` driver of ``res_data[97]`` moves from (263.5, 69.9) um to
+  (301.3, 72.6) um, the point where that port's routed wire leaves the spine for the
+  channel east of tile 2.
+* The port buffers of ``scan_out[7:0]``, the ends of the eight ``clk`` chains, are driven
+  through an AND2 (``AND2x2``) of the chain's last flop and ``scan_en`` (see Scan).
+* Six RVT cells on the ``instr_valid`` paths into the ingress clock-gate enables are
+  replaced by their LVT twins (the ``BUFx12f`` cells ``wire6820``, ``wire6821`` and
+  ``wire6823``, the ``BUFx2`` cells ``hold8698`` and ``hold8699``, and the ``BUFx10`` cell
+  ``load_slew6824``).
 
 The tile's run H differs from run F, the tile of the previous rebuild, in its shift
 constraints and in a buffer at its ``scan_en`` port, which the placement stage now places
@@ -61,8 +100,7 @@ Views
 
 ``make handoff`` writes one package for each level into ``build/handoff/LEVEL/``, the tile
 first, from the final stage of that level's build.
-The packages hold the tile of run H, which is signed off, and the cluster of run 8, which
-is not.
+The packages hold the tile of run H and the cluster of run 10, both signed off.
 The views are named after the level's top cell (``tre_tile`` or ``tre_cluster``).
 
 .. list-table::
@@ -100,21 +138,22 @@ For flat timing, ``tre_tile/tre_tile.spef`` is read once for each instance with
 ``read_spef -path``.
 The kit has one set of extraction rules, so one SPEF serves SS, TT and FF, as it does in
 sign-off.
-Each timing view is written in a session that loads only its own corner, from the final
+Each timing view is written by a timer run that loads only its own corner, from the final
 SPEF and without the ports' driving cell, which the model would otherwise count into
 every arc.
 No timing view is written for shift mode.
 The timing views declare ``VDD`` and ``VSS`` as plain input pins without arcs.
 Their cell area is the area of the cells inside the level, not its outline.
 The tile's views give 4,376.4 um2 (run H).
-The cluster's views give 37,613.1 um2 (run 8).
+The cluster's views of run 8 give 37,613.1 um2.
 That figure counts each tile instance at the tile view's 4,376.4 um2 and leaves
 2,602.1 um2 for the top's own cells.
 Sign-off measures 2,605.1 um2 of standard cells in the top in run 8.
 
-Each constraints file is the project's ``sdc/LEVEL.MODE.sdc`` with the sign-off helper
-replaced by what it set up: propagated clocks, and a fixed reference pin for the port
-budgets, which is the register nearest the tree's mean arrival at SS, TT and FF.
+Each constraints file is the project's ``sdc/LEVEL.MODE.sdc`` with the sign-off script
+that it sources replaced by what that script set up: propagated clocks, and a fixed
+reference pin for the port budgets, which is the register nearest the tree's mean arrival
+at SS, TT and FF.
 Every constraints file is read back on ``LEVEL.v`` before the package is written.
 A package is checked with ``awk '{print $3 "  " $1}' MANIFEST | sha256sum -c``, and the
 cluster's package is written only over a tile package that matches its own MANIFEST.
@@ -124,6 +163,8 @@ Outline and placement
 
 Both outlines are frozen, and the specification's area goals bound them (tile at most
 8,900 um2, cluster at most 92,000 um2).
+In run 10, 177 of the top's standard cells are SLVT (1.03%), against the specification's
+limit of 25% at each level.
 Coordinates are in um from the block's lower-left corner.
 
 .. list-table::
@@ -153,7 +194,7 @@ Pins
 ----
 
 Every signal pin lies on the south or the west edge, and none on the north or east edge.
-In run 8 ``make layout-targets`` finds all 842 signal pin shapes clear of the supply
+In run 10 ``make layout-targets`` finds all 842 signal pin shapes clear of the supply
 shapes on their layers.
 
 .. list-table::
@@ -195,9 +236,9 @@ west end to 2 um inside its east end.
 within 1.5 um of the die's centre line at x 291.627, between segments 3 and 4.
 The segment bounds and the order are fixed by the die.
 The positions inside a segment follow the free M7 tracks, so they move with the M7 pitch.
-Every south pin of run 8 is at least 0.1 um from the nearest M7 strap.
+Every south pin of run 10 is at least 0.1 um from the nearest M7 strap.
 
-.. list-table:: South pins in run 8 (x of the pin's centre line in um)
+.. list-table:: South pins in run 10 (x of the pin's centre line in um)
    :header-rows: 1
 
    * - bank
@@ -246,7 +287,7 @@ Every south pin of run 8 is at least 0.1 um from the nearest M7 strap.
      - 528.016 to 553.296
      - 555.088 to 580.368
 
-In run 8 the centre pins stand at x 290.320 (``instr_valid``), 290.704 (``instr_ready``),
+In run 10 the centre pins stand at x 290.320 (``instr_valid``), 290.704 (``instr_ready``),
 292.560 (``clk``) and 292.944 (``rst_n``).
 
 West edge
@@ -255,13 +296,13 @@ West edge
 The west pins run north to south in the order below, each bus from its highest bit.
 The pin placement leaves out every M4 track whose pin would come within 40 nm of a
 supply via pad, so the pins are not evenly spaced.
-In run 8 neighbouring pins stand 0.528 to 0.864 um apart.
+In run 10 neighbouring pins stand 0.528 to 0.864 um apart.
 
 .. list-table:: West pins, north to south
    :header-rows: 1
 
    * - ports
-     - y in run 8 (um)
+     - y in run 10 (um)
    * - ``hclk``
      - 117.660
    * - ``hresetn``
@@ -337,9 +378,9 @@ The abstract holds 93 VDD straps from x 3.75 and 92 VSS straps from x 6.75, beca
 last VSS strap would leave the die.
 Each 16 um pad covers three straps of its own net, except the two VSS pads of column 11,
 which cover two.
-The abstract of run 8 obstructs M1 to M9 from the origin to (583.144, 156.339).
+The abstract of run 10 obstructs M1 to M9 from the origin to (583.144, 156.339).
 
-.. list-table:: Grid of run 8
+.. list-table:: Grid of run 10
    :header-rows: 1
 
    * - layer
@@ -446,19 +487,22 @@ The sustained workload is also counted over its steady state (327.2 to 1,350.5 n
      - run
    * - power virus
      - 15.88 mW
-     - 143.32 mW, 127.02 mW of it in the tiles
-     - sign-off of ``tile_route`` run H and ``cluster_route`` run 8
+     - 143.21 mW, 127.02 mW of it in the tiles
+     - sign-off of ``tile_route`` run H and ``cluster_route`` run 10
    * - sustained workload
      - 13.95 mW
-     - 126.66 mW, 111.64 mW of it in the tiles
-     - ``make ir-sustained`` on run H and run 8
+     - 126.55 mW, 111.64 mW of it in the tiles
+     - ``make ir-sustained`` on run H and run 10
 
-The power virus draws more than the sustained workload at both levels.
-The power of every long bench run over its whole run (``make workload-power``) was not
-measured on run H and run 8.
-On tile run F and cluster run 6 (run record ``release``) the virus drew 14.38 mW at the
-tile and 129.66 mW at the cluster over its whole run, the sustained workload 12.54 and
-113.85 mW, the random runs at most 8.40 and 75.59 mW, and every other run less.
+In run H and run 10 the power virus draws more than the sustained workload.
+The power of every long bench run over its whole run (``make workload-power``) is given
+for tile run F and cluster run 6 (run record ``release``).
+There the virus drew 14.38 mW at the tile and 129.66 mW at the cluster over its whole run,
+the sustained workload 12.54 and 113.85 mW, the random runs at most 8.40 and 75.59 mW, and
+every other run less.
+
+Under the power virus the sign-off of run 10 gives a worst drop in the cluster grid of
+0.96% on VDD and 0.97% on VSS, inside the grid's share of 1.0%.
 
 .. list-table:: Worst static drop
    :header-rows: 1
@@ -470,11 +514,11 @@ tile and 129.66 mW at the cluster over its whole run, the sustained workload 12.
    * - cluster grid, worst tile pin
      - 0.97% (6.77 mV, VSS, ``g_tile[3]``)
      - 0.85% (5.96 mV, VSS, ``g_tile[3]``)
-     - ``cluster_route`` run 8
+     - ``cluster_route`` run 10
    * - cluster grid, worst top cell
-     - 0.69% (4.83 mV, VDD)
+     - 0.69% (4.80 mV, VDD)
      - 0.60% (4.21 mV, VSS)
-     - ``cluster_route`` run 8
+     - ``cluster_route`` run 10
    * - tile grid, fed at its pins
      - 0.28% (1.93 mV, VDD)
      - 0.26% (1.83 mV, VDD)
@@ -482,15 +526,15 @@ tile and 129.66 mW at the cluster over its whole run, the sustained workload 12.
    * - sum in a tile instance, every cell
      - 1.24% (8.67 mV, VSS, ``g_tile[3]``)
      - 1.10% (7.73 mV, VDD, ``g_tile[1]``)
-     - ``make ir-table`` on run H and run 8
+     - ``make ir-table`` on run H and run 10
    * - sum in a tile instance, clock-tree cells
      - 1.23% (8.62 mV, VDD, ``g_tile[1]``)
      - 1.10% (7.70 mV, VDD, ``g_tile[1]``)
-     - ``make ir-table`` on run H and run 8
+     - ``make ir-table`` on run H and run 10
 
 Every figure is inside its share and its bar.
-At 1.25 times the power virus's power the worst sums are 1.55% at every cell and 1.54%
-at clock-tree cells, against the specification's 3% and 2%.
+At 1.25 times the power virus's power the worst sums are 1.55% at every cell and 1.54% at
+clock-tree cells, against the specification's 3% and 2%.
 Under the power virus the worst VDD drop at a tile pin is 0.96% (6.70 mV, ``g_tile[1]``).
 The grid study for 24 pairs (run record ``cluster_route``, section Run 7) had given
 6.69 mV on VDD and 6.76 mV on VSS at the worst tile pin.
@@ -627,7 +671,7 @@ instance on the tile's SPEF, and holds 16 ps of each limit back for the IR drop 
 clock-tree cells, which its libraries leave out (cluster plan, section Skew shares).
 Skew at TT was not measured.
 
-.. list-table:: Flat clock arrival and skew in ``cluster_route`` run 8
+.. list-table:: Flat clock arrival and skew in ``cluster_route`` run 10
    :header-rows: 1
 
    * - registers
@@ -636,44 +680,63 @@ Skew at TT was not measured.
      - arrival at FF
      - skew at FF
    * - every ``clk`` register (33,406)
-     - 476.3 to 554.3 ps
+     - 476.3 to 554.4 ps
      - 78.0 ps
-     - 290.6 to 354.8 ps
+     - 290.7 to 354.9 ps
      - 64.2 ps
    * - the ``clk`` registers of one tile instance (3,856)
-     - 491.2 to 554.3 ps over the eight
+     - 491.3 to 554.4 ps over the eight
      - 31.1 ps
-     - 303.5 to 354.8 ps over the eight
+     - 303.6 to 354.9 ps over the eight
      - 24.2 ps
    * - every ``hclk`` register (101)
-     - 73.4 to 76.8 ps
+     - 73.9 to 77.3 ps
      - 3.4 ps
-     - 42.9 to 46.5 ps
+     - 43.2 to 46.8 ps
      - 3.6 ps
 
 Every skew is inside its limit less the 16 ps held back (64 ps in a tile, 84 ps across
 the cluster).
+Shift mode, in which every register is clocked, gives the same arrivals and skews.
 The clock slew at any register pin of the top is at most 44.1 ps at TT (run 8), and of
 the tile 20.9 ps (run H).
 
-The same runs of ``make flat-timing`` do not close timing across the hierarchy.
-In functional mode the worst setup slack at SS is -22.3 ps, from ``instr_valid`` into the
-ingress clock-gate enable ``u_ingress.u_head_gate.icg_sector1/ENA``, and the worst hold
-slack at FF is +6.5 ps, inside ``g_tile[7]``.
-Sign-off reads +0.05 ps on the same ``instr_valid`` path.
-Flat timing counts the input's 350 ps budget from the clock pin of a tile register
-(``g_tile[3].u_tile/queue.entry[782]_reg``, 556.2 ps at SS), where sign-off counts it from
-a register of the top (``g_port[6].u_capture_slice.out_data[13]_reg``, 533.8 ps).
-In shift mode 16,472 ``clk`` registers get no clock arrival, which are exactly the 2,059
-registers behind the clock gates of each tile instance.
-The shift constraints hold each tile's ``scan_en`` pin at 1, and in the flat netlist the
-constant most likely reaches those gates' ``SE`` pins, through which OpenSTA passes no
-clock.
-Over the registers that it does time, shift mode gives +87.4 ps of setup at SS on the
-request-data bound and +8.4 ps of hold at FF, inside ``g_tile[0]``.
-The skew figures above are those of functional mode.
-Over the registers that it times, shift mode gives the same figures across the cluster
-and 29.9 ps at SS and 22.8 ps at FF in each tile instance.
+The same runs of ``make flat-timing`` close timing across the hierarchy in both modes at
+SS and FF.
+They read the effective constraints that sign-off wrote for each mode and corner, so that
+the port budgets count from the same register of the top as in sign-off.
+Constants that the top's constraints put on a tile instance's own pins (``scan_en`` in
+shift mode) are left out, because read flat they would reach the tile's clock gates, and
+OpenSTA passes no clock through a gate whose ``SE`` pin is held at 1.
+Instead the ``SE`` pin of every tile register is held at 1, as the tile's own shift
+constraints do, so every register is clocked in shift mode.
+Setup is checked at SS and hold at FF.
+
+.. list-table:: Flat timing on ``tile_route`` run H and ``cluster_route`` run 10
+   :header-rows: 1
+
+   * - mode
+     - check
+     - slack
+     - path
+   * - functional
+     - setup at SS
+     - +12.0 ps
+     - inside a tile, ``g_tile[7].u_tile/window.entry[377]_reg`` to
+       ``g_tile[7].u_tile/egress.res_data[25]_reg``
+   * - functional
+     - hold at FF
+     - +6.5 ps
+     - inside a tile, ``g_tile[1].u_tile/decode.decode_tt[35]_reg`` to
+       ``g_tile[1].u_tile/queue.entry[407]_reg/SI``
+   * - shift
+     - setup at SS
+     - +87.1 ps
+     - the bound of the request data of the clock crossing (see Scan)
+   * - shift
+     - hold at FF
+     - +6.5 ps
+     -
 
 Resets
 ------
@@ -772,7 +835,7 @@ protocol, and the handshake inputs also reach the enables of their clock gates.
 In shift mode every other port also has 4 ns in and out on its own clock.
 ``haddr[1:0]``, ``haddr[31:8]``, ``htrans[0]``, ``hburst`` and ``hprot`` are not decoded
 and reach no register.
-The worst port slacks of run 8 at sign-off are listed below.
+The port slacks at sign-off are listed below, the input hold figure from run 8.
 
 .. list-table::
    :header-rows: 1
@@ -780,27 +843,24 @@ The worst port slacks of run 8 at sign-off are listed below.
    * - check
      - slack
      - path
+     - run
    * - input setup at SS
-     - +0.05 ps
+     - +52.3 ps
      - ``instr_valid`` into the ingress clock-gate enable
        ``u_ingress.u_head_gate.icg_sector1/ENA``
+     - ``cluster_route`` run 10
    * - input hold at FF
      - +20.6 ps
      - ``cap_data[43]`` into ``g_port[1].u_capture_slice.spare_data[11]_reg``
+     - ``cluster_route`` run 8
    * - output setup at SS
-     - +248.3 ps
+     - +250.0 ps
      - ``g_port[2].u_result_slice.out_data[14]_reg`` to ``res_data[78]``
+     - ``cluster_route`` run 10
    * - output hold at FF
-     - +35.5 ps
+     - +36.0 ps
      - ``g_port[6].u_result_slice.out_data[10]_reg`` to ``res_data[202]``
-
-``instr_valid`` meets the specification's 350 ps input budget at SS with 0.05 ps to
-spare in sign-off, and flat timing, which counts the budget from a tile register, finds
-it 22.3 ps short (see Skew).
-Until that is closed, the chip should deliver ``instr_valid`` at least 22.3 ps earlier
-than its budget allows.
-The output slacks include the transition of 323.7 ps at ``res_data[97]`` that the open
-slew item leaves (see Known limitations and open items).
+     - ``cluster_route`` run 10
 
 Scan
 ----
@@ -815,7 +875,7 @@ Every flop of both levels is a scan flop, and every clock gate's test enable is
      - ports
      - clock
      - contents, scan-in first
-     - flops in run 8
+     - flops
    * - *k* = 0 to 7
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
@@ -830,10 +890,19 @@ Every flop of both levels is a scan flop, and every clock gate's test enable is
 
 The chains hold 33,507 flops, every flop of the block.
 ``scripts/scan_shift.sh`` shifts through the tile's two chains on its final netlist
-(``tile_route`` run H) and through all nine on the cluster's (``cluster_route`` run 8), and
+(``tile_route`` run H) and through all nine on the cluster's (``cluster_route`` run 10), and
 every chain passes.
 The scan flops have only an inverting output, so a chain with an odd number of flops
 (chain 8) returns its input inverted.
+
+In functional mode (``scan_en`` at 0) the pins ``scan_out[7:0]`` are low, as the RTL ties
+them, because the final ECO's AND2 gates drive them.
+``scan_out[8]`` is not gated, and in functional mode it repeats the last register of its
+chain, ``TILE_ENABLE`` bit 0 (``u_ahb_slave.tile_enable[0]_reg``), which ``hresetn`` sets.
+In shift mode every ``scan_out[k]`` shifts its chain unchanged.
+The four-state reset check (``make reset-xcheck``) passes on both final netlists.
+Every control output is known after reset, and ``scan_out`` is known in 94 of 94
+samples.
 
 Shift mode runs ``clk`` and ``hclk`` at 10 ns (100 MHz) with the functional
 uncertainties.
@@ -850,18 +919,22 @@ The data are taken two core periods after the first edge that samples the reques
 their bound leaves 100 ps for ``clk`` skew between the synchronizer's first stage and the
 registers that take them (the cluster's skew limit) and 20 ps for ``hclk`` skew between
 the request and its data.
-In run 8 shift mode has +87.4 ps of setup slack at SS on the 1,880 ps bound of the
-request data (``u_ahb_slave.req_index[2]_reg`` to ``u_core_port.ack_rdata[4]_reg``), and
-+13.3 ps of hold at FF, with every register timed.
+In run 10 the 1,880 ps bound of the request data (``u_ahb_slave.req_index[2]_reg`` to
+``u_core_port.ack_rdata[4]_reg``) has +87.1 ps of setup slack at SS in both modes, with
+every register timed.
 Functional mode holds ``scan_en`` at 0 and cuts setup from ``scan_in`` and to
 ``scan_out``.
 The changes of ``scan_en`` are therefore timed only in shift mode, at the clock gates'
 ``SE`` pins, and the functional timing views carry no arc on it.
 Its net is also checked for slew (at most 320 ps) and capacitance.
+The false path to ``scan_out`` is kept for ``scan_out[8]`` and for the stages of the flow
+ahead of the final ECO, in which no ``scan_out`` pin is gated.
 
-The scan enable reaches every scan flop and clock gate of the top and the ``scan_en`` pins
-of the eight tiles, 2,726 loads in run 8 (2,659 scan flops, 59 clock gates and the eight
-tile pins).
+The scan enable reaches every scan flop and clock gate of the top, the ``scan_en`` pins of
+the eight tiles and the final ECO's eight AND2 gates at ``scan_out[7:0]``, which take it
+from the leaf net of their chain's last flop.
+In run 10 these are 2,734 loads (2,659 scan flops, 59 clock gates, eight tile pins and
+eight AND2 gates).
 The flow builds its distribution as a planned buffer tree at placement, ahead of the
 electrical repair (``flow/tre_cluster/place_scan_enable.tcl``).
 The loads are split by bisection into leaf groups of at most 16 loads within 25 um of
@@ -869,7 +942,7 @@ half-perimeter, each driven by a ``BUFx4f`` at the group's centre, and the upper
 group the buffers below them the same way (12 within 80 um, 8 within 200 um, then 4) up
 to one root buffer on the port's net.
 The clock tree's copies of a clock gate take their test enable from the nearest leaf.
-In run 8 the tree has 268 ``BUFx4f`` leaves, 32 ``BUFx8``, 4 ``BUFx12f`` and one
+In run 10 the tree has 268 ``BUFx4f`` leaves, 32 ``BUFx8``, 4 ``BUFx12f`` and one
 ``BUFx16f`` root.
 The electrical repair added two ``BUFx16f`` in series between the port and the root, and
 two more between the root and the ``BUFx12f`` level.
@@ -884,78 +957,55 @@ Known limitations and open items
      - figure
      - run
      - status
-   * - slew at the south ports
-     - One pin is over the specification's 320 ps slew limit at SS in both modes, the
-       output ``res_data[97]`` at 323.7 ps (317.9 ps at TT, 314.6 ps at FF). Its
-       ``BUFx16f`` driver stands in the spine at (263.5, 69.9) um and its pin at x
-       263.6 um, under tile 2. The net does not cross the tile on M7. It runs about
-       38 um east in the spine, south on M5 through the channel east of tile 2 and 38 um
-       west along the south strip on M4, 184 um of wire with 5.0 kOhm and 34.0 fF.
-     - ``cluster_route`` run 8
-     - Open, with the pending sign-off items. It is the only failing item of the
-       cluster's sign-off. Which of the route ECO's repair and its detailed route of
-       every net let the pin through was not examined.
-   * - flat timing across the hierarchy
-     - Functional mode misses setup at SS by 22.3 ps, from ``instr_valid`` into
-       ``u_ingress.u_head_gate.icg_sector1/ENA``, where sign-off reads +0.05 ps because
-       it counts the input budget from a register of the top and flat timing from a
-       tile register (see Skew). Shift mode leaves 16,472 tile registers without a clock
-       arrival, the 2,059 behind the clock gates of each tile instance.
-     - ``cluster_route`` run 8
-     - Open. Flat timing closes in neither mode, which the exit criteria require.
-   * - four-state reset check on the final netlists
-     - ``scan_out`` is unknown in 63 of 94 samples after reset, first at 5.0 ns. In
-       functional mode each ``scan_out`` pin repeats the last register of its chain, and
-       the ``clk`` chains end on data registers without a reset (``scan_out[6]`` repeats
-       ``g_port[6].u_result_slice.out_data[20]``). Every other control output is known
-       after reset, and the check passes on the RTL.
-     - ``tile_route`` run H, ``cluster_route`` run 8
-     - Open.
-   * - flow timing against sign-off
-     - The finish stage's own timing reads setup +20.6 ps at SS and hold +8.1 ps at FF,
-       and sign-off reads +0.05 ps and +13.3 ps. The worst setup path is the same in both
-       (``instr_valid`` into ``u_ingress.u_head_gate.icg_sector1/ENA``). The flow counts
-       the input budget from a clock arrival of 513.3 ps and sign-off from 533.8 ps, so
-       the flow reads 20.5 ps more setup slack there.
-     - ``cluster_route`` run 8
-     - Open. The flow's own setup figures for the inputs are not to be relied on.
+   * - port budgets in the flow's stages
+     - Every flow stage before the final ECO reads the constraints before any wires
+       (``read_stage``), so its port budgets count from a mean clock arrival measured
+       without wires. That reference was 20.5 ps earlier than sign-off's, and the flow
+       read the ``instr_valid`` input path 20.7 ps better than sign-off. The final ECO
+       reads the wires first.
+     - ``cluster_route`` run 9
+     - Open. The flow's own setup figures for the inputs before the final ECO are not to
+       be relied on. Changing the earlier stages would rebuild both levels and was not
+       done.
    * - ``clk`` insertion delay in the cluster's timing views
      - The ``max_clock_tree_path`` arcs are shorter than the ``min_clock_tree_path``
        arcs at every corner (see Insertion delay).
      - ``cluster_route`` runs 6 and 8
      - Open, cause not examined.
    * - instance count
-     - The tile holds 29,090 placed cells against about 26,000, the top 17,236 standard
-       cells against about 14,000, and the cluster 249,956 against about 222,000.
+     - The tile holds 29,090 placed cells against about 26,000, the top 17,244 standard
+       cells against about 14,000, and the cluster 249,964 against about 222,000.
        ``WINDOW_DEPTH`` 15 gave 25,698 at placement, and the clock tree and hold repair
        added the rest.
-     - ``tile_route`` run H, ``cluster_route`` run 8, ``tile_first_placement``
+     - ``tile_route`` run H, ``cluster_route`` run 10, ``tile_first_placement``
      - The specification gives these sizes as estimates.
    * - clean rebuild
      - No ``make signoff`` from an empty build folder has been run at the commits of the
        layouts of record. The last one, at commit 1f41740 (run record ``release``), built
        ``tile_route`` run F and ``cluster_route`` run 6.
      - none
-     - Open. The exit criteria ask for one clean rebuild that passes.
+     - Open. The exit criteria ask for one clean rebuild that passes, and no release
+       has been made.
    * - power of every workload
-     - The power of every long bench run over its whole run was not measured on these
-       layouts. On run F and run 6 the power virus drew the most at both levels.
+     - Over every long bench run's whole run, the power virus drew the most at both
+       levels (see Power and drop).
      - ``tile_route`` run F, ``cluster_route`` run 6
-     - Not measured on run H and run 8.
+     - Not yet measured on the layouts of record. The measurement on run 10 is under
+       way.
    * - DRC coverage
      - The deck's 258 rules ran on 189 of the cluster's 944 windows and 36 of the tile's
-       98, which sign-off draws. 664,199 cluster markers in 15 rules and 18,661 tile
+       98, which sign-off draws. 664,300 cluster markers in 15 rules and 18,661 tile
        markers in 12 rules, which stock blocks break too, are not judged.
-     - ``tile_route`` run H, ``cluster_route`` run 8
+     - ``tile_route`` run H, ``cluster_route`` run 10
      - A limit of the sign-off.
    * - LVS
      - The kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins
        without device extraction (0 shorts, 0 opens), and the cluster run traces each
        tile only to its pins.
-     - ``tile_route`` run H, ``cluster_route`` run 8
+     - ``tile_route`` run H, ``cluster_route`` run 10
      - A limit of the sign-off.
    * - power
      - Power is given at TT only, from activity of a run without cell delays, so glitch
        power is left out.
-     - ``tile_route`` run H, ``cluster_route`` run 8
+     - ``tile_route`` run H, ``cluster_route`` run 10
      - A limit of the sign-off.

@@ -413,8 +413,9 @@ Ports
      - in, out
      - 9, 9
      -
-     - scan chains; chain 8 holds the ``hclk`` flops; outputs tied low in the RTL, and
-       held low while ``scan_en`` is low once scan is inserted
+     - scan chains; chain 8 holds the ``hclk`` flops; outputs tied low in the RTL;
+       once scan is inserted, ``scan_out[7:0]`` are low while ``scan_en`` is low, and
+       ``scan_out[8]`` repeats the last register of chain 8
 
 Every functional output comes from a register.
 

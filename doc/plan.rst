@@ -514,9 +514,10 @@ Cluster chain *k* (0 to 7) runs from ``scan_in[k]`` through tile *k*'s chain 0,
 its chain 1 and a share of the top's ``clk`` flops to ``scan_out[k]``.
 Chain 8 holds every ``hclk`` flop.
 No chain mixes clocks, and no chain ends on the first stage of a synchronizer.
-Each cluster ``scan_out`` pin is driven through an AND2 with ``scan_en``, added by the
-flow's final ECO stage, so that it is low in functional mode, as the RTL ties it, and
-known after reset although a chain may end on a register without a reset.
+The pins ``scan_out[7:0]`` are driven through an AND2 with ``scan_en``, added by the
+flow's final ECO stage, so that they are low in functional mode, as the RTL ties them,
+and known after reset although a ``clk`` chain may end on a register without a reset.
+Chain 8 ends on ``TILE_ENABLE`` bit 0, which ``hresetn`` sets, and its pin is not gated.
 
 RTL freeze
 ----------

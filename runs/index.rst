@@ -311,3 +311,14 @@ Rows that reached sign-off give the figures of its recorded run.
      - 0
      - 17,236 cells in the top
      - ``cluster_route``
+   * - cluster run 9
+     - cluster
+     - sign-off (slack: setup -0.1 ps at SS on ``instr_valid``; exceptions: the false
+       path to ``scan_out`` matches no path)
+     - -0.1 ps
+     - -0.1 ps
+     - +13.2 ps
+     - 0
+     - 0
+     - 17,245 cells in the top
+     - ``cluster_route``

@@ -9,19 +9,19 @@ tre_cluster,bench_sustained_to_ns,1350.5
 tre_cluster,bench_virus_active_cycles,3506
 tre_cluster,bench_virus_from_ns,181.5
 tre_cluster,bench_virus_to_ns,3687.5
-tre_cluster,cell_area_um2,2605.11
+tre_cluster,cell_area_um2,2605.81
 tre_cluster,core_area_um2,90938.3
 tre_cluster,die_area_um2,91337.6
-tre_cluster,excepted_endpoints,492
+tre_cluster,excepted_endpoints,484
 tre_cluster,exceptions,20
-tre_cluster,hold_slack_ns,0.013278
+tre_cluster,hold_slack_ns,0.013239
 tre_cluster,max_delays_ns,7.88
 tre_cluster,period_ns,1
-tre_cluster,power_mw,143.317
-tre_cluster,setup_slack_ns,4.7e-05
+tre_cluster,power_mw,143.21
+tre_cluster,setup_slack_ns,0.029578
 tre_cluster,synth_cells,10788
 tre_cluster,timed_endpoints,14587
-tre_cluster,wire_length_um,334275
+tre_cluster,wire_length_um,334560
 tre_tile,bench_capture_rows_per_cycle,1
 tre_tile,bench_cycles,4143
 tre_tile,bench_gate_evals_per_cycle,4

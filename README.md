@@ -11,51 +11,49 @@ has no macros. The RTL is frozen at commit f6d33c9.
 
 ![The cluster by unit: eight tiles in two rows around the spine, the M7 to M9 grid, the bumps by net and the pin segments](runs/tre_cluster_units.png)
 
-**Status.** The tile is signed off; the cluster is not, and no release has been made.
+**Status.** Both levels are signed off; no release has been made.
 
 * The tile's layout of record is `tile_route` run H (`make finish LEVEL=tre_tile
   THREADS=8` at commit 89842ba). Its sign-off gives SIGNOFF PASS in both modes, with
-  every register timed in shift mode and a buffer at the `scan_en` port.
-* The cluster's layout of record is `cluster_route` run 8 (`make finish
-  LEVEL=tre_cluster THREADS=12` at commit 89842ba on run H's views, its route ECO and
-  finish at commit 806384e). Its sign-off gives SIGNOFF FAIL on one electrical item:
-  `res_data[97]` reaches 323.7 ps of slew at SS against the 320 ps limit. Every other
-  check passes, and the item stands in `signoff/pending`.
-* `make flat-timing` fails on run 8. In func mode the cluster's `instr_valid` input
-  path into the ingress's clock-gate enables reads -22.3 ps of setup at SS flat, against
-  +0.05 ps in sign-off. In shift mode 16,472 `clk` register pins have no clock arrival
-  flat (see "Closed and open").
-* The four-state reset check fails on the final netlists: in functional mode each
-  `scan_out` pin repeats the last register of its chain, and chains of `clk` end on
-  data registers without a reset (see "Closed and open").
+  every register timed in shift mode and a buffer at the `scan_en` port. At commit
+  0ff5e81 its route ECO, final ECO and finish stages ran again and wrote the same
+  abstract, timing views and netlist; the GDS was written again and signed off again.
+* The cluster's layout of record is `cluster_route` run 10: run 8's databases up to its
+  route ECO (`make finish LEVEL=tre_cluster THREADS=12` at commit 89842ba on run H's
+  views, route ECO at commit 806384e), then the final ECO stage and finish at commit
+  40b0119. Its sign-off gives SIGNOFF PASS in both modes.
+* The final ECO moved the driver of `res_data[97]`, whose slew had been 323.7 ps in run 8,
+  drove the eight `clk` chains' `scan_out` pins through an AND2 with `scan_en`, and made
+  six cells on the `instr_valid` input paths LVT. The four-state reset check and
+  `make flat-timing` pass on the final layouts.
 
 ## Targets and results
 
-Sign-off figures are those of tile run H and cluster run 8. A check of the project's own
+Sign-off figures are those of tile run H and cluster run 10. A check of the project's own
 that has not been run on them names the run whose figure is given.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | tile setup +12.0 ps in func, +4,269.7 ps in shift; cluster +0.05 ps in func (an `instr_valid` input path), +87.4 ps in shift; every register timed in both modes; **flat -22.3 ps in func** on the same input path | sign-off; `make flat-timing` |
-| hold | 8 ps uncertainty | tile +6.5 ps at FF in both modes; cluster +13.3 ps at FF in both modes; flat +6.5 ps at FF in func | sign-off; `make flat-timing` |
-| request-data bound of the clock crossing | 1,880 ps | cluster +87.4 ps at SS in both modes | sign-off |
-| slew | 320 ps | tile worst 277.8 ps; **cluster 1 pin over, `res_data[97]` at 323.7 ps** | sign-off electrical |
+| core clock | 1.0 GHz at SS | tile setup +12.0 ps in func, +4,269.7 ps in shift; cluster +29.6 ps in func (the reset fan-out into the status counters), +87.1 ps in shift; every register timed in both modes; flat +12.0 ps in func (inside a tile) | sign-off; `make flat-timing` |
+| hold | 8 ps uncertainty | tile +6.5 ps at FF in both modes; cluster +13.2 ps at FF in both modes; flat +6.5 ps at FF in func | sign-off; `make flat-timing` |
+| request-data bound of the clock crossing | 1,880 ps | cluster +87.1 ps at SS in both modes | sign-off |
+| slew | 320 ps | tile worst 277.8 ps; cluster worst 301.6 ps (`res_data[33]`) | sign-off electrical |
 | tile size | about 26,000 instances | 29,090 placed cells (run H) | sign-off |
-| top's own size | about 14,000 instances | 17,236 standard cells (run 8) | `make layout-targets` |
+| top's own size | about 14,000 instances | 17,244 standard cells | `make layout-targets` |
 | tile outline | 2:1 at 52%, at most 8,900 um2 | 132.84 x 66.42 um (8,823 um2), 51.63% | `make layout-targets`; sign-off goals |
 | cluster outline | at most 92,000 um2 | 583.254 x 156.6 um (91,338 um2) | sign-off goals |
-| SLVT share | at most 25% per level | tile 0%; top 177 of 17,236 (1.03%) | `make layout-targets` |
+| SLVT share | at most 25% per level | tile 0%; top 177 of 17,244 (1.03%) | `make layout-targets` |
 | skew in a tile | 80 ps (64 ps with 16 ps held back for IR) | 31.1 ps at SS, 24.2 ps at FF in every tile instance, flat | `make flat-timing` |
 | skew across the cluster | 100 ps (84 ps with 16 ps held back for IR) | 78.0 ps at SS, 64.2 ps at FF over 33,406 `clk` registers; 3.6 ps on `hclk` | `make flat-timing` |
-| power | power-virus workload draws the most | virus: tile 15.88 mW, cluster 143.32 mW | sign-off |
+| power | power-virus workload draws the most | virus: tile 15.88 mW, cluster 143.21 mW | sign-off |
 | IR share, cluster grid | 1.0% at power-virus power | 0.97% (6.77 mV, VSS) | sign-off ir |
 | IR share, tile | 0.6% at power-virus power | 0.28% (1.93 mV) | sign-off ir |
-| IR at every cell, at clock-tree cells | 3% and 2% at 1.25 times virus power | worst 1.54% for both (`g_tile[1].u_tile`, VDD; 1.23% at the power) | `make ir-table` |
+| IR at every cell, at clock-tree cells | 3% and 2% at 1.25 times virus power | worst 1.55% at every cell (`g_tile[3].u_tile`, VSS) and 1.54% at clock-tree cells (`g_tile[1].u_tile`, VDD) | `make ir-table` |
 | throughput per tile | 4 gates, 1 row, 1 word per cycle | 4, 1, 1 | bench `test=sustained` in sign-off |
 | latency, tile port to tile port | at most 5 cycles | 4 | bench `test=sustained` in sign-off |
 | mutants, coverage | as the limits | 100% of mutants, 100% of lines and branches | sign-off |
 | scan shift through every chain | passes on the final netlists | tile 2 chains, 3,856 flops; cluster 9 chains, 33,507 flops | `scripts/scan_shift.sh` |
-| four-state reset | no control output unknown | **fails on the final netlists** (`scan_out` unknown in 63 of 94 samples); passes on the RTL | `make reset-xcheck` |
+| four-state reset | no control output unknown | passes on the final netlists (`scan_out` known in 94 of 94 samples) and on the RTL | `make reset-xcheck` |
 | DRC and LVS | clean | clean at both levels | sign-off drc, lvs |
 
 The per-instance IR table of both levels and both workloads is the document
@@ -69,46 +67,31 @@ flight, and the testbench's `reset_fabric` run checks it); shift-mode constraint
 time every register, which sign-off reads and the hand-off SDC copies, with the
 unconstrained-endpoint check in both modes and shift-mode hold repair in the flow; the
 request-data bound of the clock crossing (1.88 ns, two core periods less 120 ps of
-skew); the four-state reset check on both final netlists in `make signoff`; the skew
-method (the plan's "Skew shares", and 16 ps held back for IR in `make flat-timing`); the
-tile's `scan_en` port buffer. The tile signs off, and scan shift passes through every
-chain of both levels.
+skew); the four-state reset check on both final netlists in `make signoff`, which now
+passes; the skew method (the plan's "Skew shares", and 16 ps held back for IR in
+`make flat-timing`); the tile's `scan_en` port buffer; the cluster's output slew
+(`res_data[97]`) and its setup at the `instr_valid` input, by the final ECO stage; flat
+timing, which now reads the constraints that sign-off timed and keeps the cluster's
+constant on each tile's `scan_en` pin out of the tiles, so that every register is
+clocked in shift mode. Both levels sign off, and scan shift passes through every chain of
+both levels.
 
 Open:
 
-- **Cluster slew (pending sign-off item `tre_cluster:electrical`).** In run 8
-  `res_data[97]` reaches 323.7 ps at SS. Its `BUFx16f` driver stands in the spine, and
-  the net crosses tile 2 from north to south to its pin. The route ECO repairs on the
-  route stage's extracted wires with a 25% margin and then routes every signal net again
-  from its guide; which of the two let this pin through was not examined. The
-  same ECO on a copy of run 7 left every south pin within the limit (worst 312.0 ps).
-- **Four-state reset check on the final netlists.** `make reset-xcheck
-  NETLIST="build/tre_cluster/6_final.v build/tre_tile/6_final.v"` fails: `scan_out`
-  is unknown in 63 of 94 samples after reset. In functional mode each `scan_out` pin
-  repeats the last register of its chain, and chains of `clk` end on data registers
-  without a reset (`scan_out[6]` repeats `g_port[6].u_result_slice.out_data[20]`, which
-  the skid buffer loads without a reset). The check counts
-  `scan_out` as a control output; either the chains must end on reset registers or the
-  specification must class `scan_out` as a test output. Neither was done. The script's
-  netlist form had also compiled the same file twice, since both final netlists are
-  named `6_final.v`, and now numbers its copies.
-- **Setup at the cluster's `instr_valid` input.** Sign-off setup at SS is +0.05 ps, on
-  `instr_valid` into the clock gates' enables in the ingress, and `make flat-timing`
-  reads the same path at -22.3 ps in func mode at SS and fails. Flat timing counts the
-  350 ps input budget from a tile register's clock arrival (556.2 ps), sign-off from a
-  register of the top (533.8 ps), although the plan leaves the tiles' registers out of
-  the cluster's reference; the script was not changed.
-- **Flat timing in shift mode.** `make flat-timing` finds no `clk` arrival at 16,472
-  register pins in shift mode at SS, about 2,059 in each tile instance. The likely cause,
-  not yet confirmed: the cluster's shift constraints hold each tile's `scan_en` pin at 1,
-  which is right while the tile is a hardened block, but in the flat netlist the
-  constant reaches the tiles' clock gates' `SE` pins, and OpenSTA passes no clock edge
-  through a gate whose `SE` is held at 1. The script would then have to apply the tile's
-  own shift constants inside each tile instance. That was not done, so flat shift
-  timing is not measured on run 8 (sign-off times every register in shift mode at both
-  levels).
-- **Workload power not run on run 8.** `make workload-power` had not ended; the workload
-  figures given are run 6's. `make handoff` passed on run H and run 8.
+- **Port budgets in the flow's stages.** Every stage before the final ECO reads the SDC
+  before any wires (`read_stage` in `flow/lib/openroad.tcl`), so the port budgets count
+  from a mean clock arrival measured without them. In cluster run 9 that reference was
+  20.5 ps earlier than sign-off's, and the flow read the `instr_valid` input path 20.7 ps
+  better than sign-off did. The final ECO reads the wires first; changing `read_stage`
+  would rebuild both levels, and was not done.
+- **Chain 8's scan output.** `scan_out[8]` is not gated: its chain shifts on `hclk` and
+  ends on `TILE_ENABLE` bit 0, which `hresetn` sets, so it is known after reset. A
+  change of stitching that ended chain 8 on a register without a reset would make it
+  unknown again, which the four-state check would show.
+- **Workload power.** `make workload-power` on tile run H measured every long bench run
+  below the power virus (whole runs: virus 14.37 mW, sustained 12.54 mW, random at most
+  8.40 mW). The cluster's measurement on run 10 had not ended when this was written; the
+  cluster figures given elsewhere for whole runs are run 6's.
 - **No release.** `make signoff` from an empty build folder ran once (run record
   `release`) and ended with the cluster not signed off; release 1.0 waits for a rebuild
   in which both levels pass.
@@ -141,7 +124,7 @@ The project's own checks cover what sign-off does not measure:
 |---|---|
 | `make reset-xcheck [NETLIST="..."]` | four-state simulation of the cluster, on the RTL or on the final netlists of both levels: no control output unknown after reset |
 | `scripts/scan_shift.sh --level LEVEL --netlist ...` | a pattern shifted through every scan chain of a final netlist |
-| `make flat-timing` | flat timing across the hierarchy (the cluster's netlist with every tile's) and skew, in `func` and `shift` at SS and FF |
+| `make flat-timing` | flat timing across the hierarchy (the cluster's netlist with every tile's, under the effective constraints that sign-off wrote) and skew, in `func` and `shift` at SS and FF |
 | `make layout-targets` | outline, utilization, SLVT share and pin clearance of each final layout |
 | `make ir-sustained` | sign-off's power and IR under the sustained workload |
 | `make ir-table` | the per-instance IR table of both levels and both workloads, against 3% and 2% at 1.25 times power-virus power; fails when the virus draws less than the sustained workload |
@@ -167,7 +150,14 @@ failures.
 Flow stages, each saving its database in `build/LEVEL/` and rerunning only when
 the hash of its inputs, the tools and the thread count changes:
 
-    make synth|floorplan|place|check|cts|grt|route|eco|finish LEVEL=tre_tile|tre_cluster THREADS=8
+    make synth|floorplan|place|check|cts|grt|route|eco|fix|finish LEVEL=tre_tile|tre_cluster THREADS=8
+
+`eco` repairs on the extracted routed database and routes again; `fix`, the final ECO
+(`flow/final_eco.tcl` and the level's `flow/LEVEL/final_eco.tcl`), moves the driver of
+any output port within 5% of the slew limit to where its routed wire leaves the rows,
+makes the cluster's edits (scan-output gates and LVT swaps on paths within 10 ps of
+setup, read on the wires before the constraints, as sign-off reads them) and routes only
+the nets that changed. `FINAL_ECO_DRY=1` with `PHASE=fix` reports what it would change.
 
 `finish` writes `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.spef`,
 `6_final.gds`, the abstract `LEVEL.lef` and a timing view for each corner
