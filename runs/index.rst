@@ -322,3 +322,13 @@ Rows that reached sign-off give the figures of its recorded run.
      - 0
      - 17,245 cells in the top
      - ``cluster_route``
+   * - cluster run 10
+     - cluster
+     - sign-off (SIGNOFF PASS)
+     - +29.6 ps
+     - 0
+     - +13.2 ps
+     - 0
+     - 0
+     - 17,244 cells in the top
+     - ``cluster_route``
