@@ -495,11 +495,9 @@ The sustained workload is also counted over its steady state (327.2 to 1,350.5 n
      - ``make ir-sustained`` on run H and run 10
 
 In run H and run 10 the power virus draws more than the sustained workload.
-The power of every long bench run over its whole run (``make workload-power``) is given
-for tile run F and cluster run 6 (run record ``release``).
-There the virus drew 14.38 mW at the tile and 129.66 mW at the cluster over its whole run,
-the sustained workload 12.54 and 113.85 mW, the random runs at most 8.40 and 75.59 mW, and
-every other run less.
+Over the whole of each long bench run (``make workload-power`` on run H and run 10) the
+virus draws 14.37 mW at the tile and 129.66 mW at the cluster, the sustained workload
+12.54 and 113.74 mW, the random runs at most 8.40 and 75.46 mW, and every other run less.
 
 Under the power virus the sign-off of run 10 gives a worst drop in the cluster grid of
 0.96% on VDD and 0.97% on VSS, inside the grid's share of 1.0%.
@@ -986,12 +984,6 @@ Known limitations and open items
      - none
      - Open. The exit criteria ask for one clean rebuild that passes, and no release
        has been made.
-   * - power of every workload
-     - Over every long bench run's whole run, the power virus drew the most at both
-       levels (see Power and drop).
-     - ``tile_route`` run F, ``cluster_route`` run 6
-     - Not yet measured on the layouts of record. The measurement on run 10 is under
-       way.
    * - DRC coverage
      - The deck's 258 rules ran on 189 of the cluster's 944 windows and 36 of the tile's
        98, which sign-off draws. 664,300 cluster markers in 15 rules and 18,661 tile

@@ -45,7 +45,7 @@ that has not been run on them names the run whose figure is given.
 | SLVT share | at most 25% per level | tile 0%; top 177 of 17,244 (1.03%) | `make layout-targets` |
 | skew in a tile | 80 ps (64 ps with 16 ps held back for IR) | 31.1 ps at SS, 24.2 ps at FF in every tile instance, flat | `make flat-timing` |
 | skew across the cluster | 100 ps (84 ps with 16 ps held back for IR) | 78.0 ps at SS, 64.2 ps at FF over 33,406 `clk` registers; 3.6 ps on `hclk` | `make flat-timing` |
-| power | power-virus workload draws the most | virus: tile 15.88 mW, cluster 143.21 mW | sign-off |
+| power | power-virus workload draws the most | virus: tile 15.88 mW, cluster 143.21 mW; every other long bench run less | sign-off; `make workload-power` |
 | IR share, cluster grid | 1.0% at power-virus power | 0.97% (6.77 mV, VSS) | sign-off ir |
 | IR share, tile | 0.6% at power-virus power | 0.28% (1.93 mV) | sign-off ir |
 | IR at every cell, at clock-tree cells | 3% and 2% at 1.25 times virus power | worst 1.55% at every cell (`g_tile[3].u_tile`, VSS) and 1.54% at clock-tree cells (`g_tile[1].u_tile`, VDD) | `make ir-table` |
@@ -88,10 +88,6 @@ Open:
   ends on `TILE_ENABLE` bit 0, which `hresetn` sets, so it is known after reset. A
   change of stitching that ended chain 8 on a register without a reset would make it
   unknown again, which the four-state check would show.
-- **Workload power.** `make workload-power` on tile run H measured every long bench run
-  below the power virus (whole runs: virus 14.37 mW, sustained 12.54 mW, random at most
-  8.40 mW). The cluster's measurement on run 10 had not ended when this was written; the
-  cluster figures given elsewhere for whole runs are run 6's.
 - **No release.** `make signoff` from an empty build folder ran once (run record
   `release`) and ended with the cluster not signed off; release 1.0 waits for a rebuild
   in which both levels pass.
@@ -99,8 +95,9 @@ Open:
   26,000 and 14,000; the hold buffers make most of the difference (the plan's size by
   origin). `WINDOW_DEPTH` = 15 came nearest the estimate at placement.
 - **Virus power window.** The power virus is judged over its steady state (181.5 to
-  3,687.5 ns); over its whole run it still draws more than any other bench run (run 6,
-  `make workload-power`).
+  3,687.5 ns); over its whole run it still draws more than any other bench run
+  (`make workload-power` on run H and run 10: 14.37 mW at the tile and 129.66 mW at the
+  cluster, the sustained workload 12.54 and 113.74 mW).
 - **IR table model.** The per-instance IR table adds each tile instance's worst pin drop
   to the tile's own drop at one node per tile; clock-tree cells are traced through
   buffers, inverters, delay cells and clock gates only.
