@@ -893,14 +893,23 @@ every chain passes.
 The scan flops have only an inverting output, so a chain with an odd number of flops
 (chain 8) returns its input inverted.
 
-In functional mode (``scan_en`` at 0) the pins ``scan_out[7:0]`` are low, as the RTL ties
-them, because the final ECO's AND2 gates drive them.
-``scan_out[8]`` is not gated, and in functional mode it repeats the last register of its
-chain, ``TILE_ENABLE`` bit 0 (``u_ahb_slave.tile_enable[0]_reg``), which ``hresetn`` sets.
+``scan_out`` is a test output.
+Outside scan shift each ``scan_out`` shows the last register of its chain and is
+undefined after reset (interface specification, port table); a chain may end on a
+register without a reset.
+In run 10 the final ECO's AND2 gates hold ``scan_out[7:0]`` low while ``scan_en`` is
+low, and ``scan_out[8]``, not gated, shows ``TILE_ENABLE`` bit 0
+(``u_ahb_slave.tile_enable[0]_reg``), which ``hresetn`` sets; the interface does not
+promise either value.
 In shift mode every ``scan_out[k]`` shifts its chain unchanged.
-The four-state reset check (``make reset-xcheck``) passes on both final netlists.
-Every control output is known after reset, and ``scan_out`` is known in 94 of 94
-samples.
+
+The four-state reset check (``make reset-xcheck``) counts ``scan_out`` with the data
+outputs ``res_data`` and ``hrdata``.
+On both final netlists (``tile_route`` run H and ``cluster_route`` run 10) it passes:
+every control output (``instr_ready``, ``cap_ready``, ``res_valid``, ``hreadyout``,
+``hresp``) is known in every sample after reset; of the data outputs, ``res_data`` is
+unknown in 63 of 63 samples, ``hrdata`` is known in 31 of 31 and ``scan_out`` in 94 of
+94.
 
 Shift mode runs ``clk`` and ``hclk`` at 10 ns (100 MHz) with the functional
 uncertainties.

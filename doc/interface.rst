@@ -244,7 +244,9 @@ no path crosses a tile combinationally.
    * - ``scan_out``
      - out
      - 2
-     - scan chain outputs; tied low in the RTL, driven once scan is inserted
+     - scan chain outputs; tied low in the RTL, driven once scan is inserted.
+       Outside scan shift each ``scan_out`` shows the last register of its chain and is
+       undefined after reset.
 
 The ``stat_*`` pulses are registered, so each follows its event by one cycle.
 
@@ -413,9 +415,9 @@ Ports
      - in, out
      - 9, 9
      -
-     - scan chains; chain 8 holds the ``hclk`` flops; outputs tied low in the RTL;
-       once scan is inserted, ``scan_out[7:0]`` are low while ``scan_en`` is low, and
-       ``scan_out[8]`` repeats the last register of chain 8
+     - scan chains; chain 8 holds the ``hclk`` flops; outputs tied low in the RTL.
+       Outside scan shift each ``scan_out`` shows the last register of its chain and is
+       undefined after reset.
 
 Every functional output comes from a register.
 

@@ -10,17 +10,18 @@ module reset_xcheck_tb;
 
   localparam int CHECK_CYCLES = 64;
 
-  // output groups, control first
+  // output groups, control first; scan_out is a test output, undefined outside scan
+  // shift after reset (interface specification, port table), so it counts as data
   localparam int GROUPS = 8;
-  localparam int CONTROL_GROUPS = 6;
+  localparam int CONTROL_GROUPS = 5;
   localparam int INSTR_READY = 0;
   localparam int CAP_READY = 1;
   localparam int RES_VALID = 2;
   localparam int HREADYOUT = 3;
   localparam int HRESP = 4;
-  localparam int SCAN_OUT = 5;
-  localparam int RES_DATA = 6;
-  localparam int HRDATA = 7;
+  localparam int RES_DATA = 5;
+  localparam int HRDATA = 6;
+  localparam int SCAN_OUT = 7;
 
   logic                clk = 1'b0;
   logic                hclk = 1'b0;
@@ -143,9 +144,9 @@ module reset_xcheck_tb;
       RES_VALID: return "res_valid";
       HREADYOUT: return "hreadyout";
       HRESP: return "hresp";
-      SCAN_OUT: return "scan_out";
       RES_DATA: return "res_data";
-      default: return "hrdata";
+      HRDATA: return "hrdata";
+      default: return "scan_out";
     endcase
   endfunction
 

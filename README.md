@@ -53,7 +53,7 @@ that has not been run on them names the run whose figure is given.
 | latency, tile port to tile port | at most 5 cycles | 4 | bench `test=sustained` in sign-off |
 | mutants, coverage | as the limits | 100% of mutants, 100% of lines and branches | sign-off |
 | scan shift through every chain | passes on the final netlists | tile 2 chains, 3,856 flops; cluster 9 chains, 33,507 flops | `scripts/scan_shift.sh` |
-| four-state reset | no control output unknown | passes on the final netlists (`scan_out` known in 94 of 94 samples) and on the RTL | `make reset-xcheck` |
+| four-state reset | no control output unknown | passes on the final netlists of run H and run 10 and on the RTL: `instr_ready`, `cap_ready`, `res_valid`, `hreadyout` and `hresp` known in every sample; `scan_out`, a test output undefined outside scan shift, counts with the data outputs (known in 94 of 94 samples on the RTL and on the final netlists) | `make reset-xcheck` |
 | DRC and LVS | clean | clean at both levels | sign-off drc, lvs |
 
 The per-instance IR table of both levels and both workloads is the document
@@ -84,10 +84,6 @@ Open:
   20.5 ps earlier than sign-off's, and the flow read the `instr_valid` input path 20.7 ps
   better than sign-off did. The final ECO reads the wires first; changing `read_stage`
   would rebuild both levels, and was not done.
-- **Chain 8's scan output.** `scan_out[8]` is not gated: its chain shifts on `hclk` and
-  ends on `TILE_ENABLE` bit 0, which `hresetn` sets, so it is known after reset. A
-  change of stitching that ended chain 8 on a register without a reset would make it
-  unknown again, which the four-state check would show.
 - **No release.** `make signoff` from an empty build folder ran once (run record
   `release`) and ended with the cluster not signed off; release 1.0 waits for a rebuild
   in which both levels pass.
