@@ -780,7 +780,8 @@ Port timing
 
 The budgets outside the block are the specification's.
 Every port has a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load, and every minimum delay is 0.
-Every output comes from a register.
+Every output comes from a register, except ``scan_out[7:0]``, each an AND2 of the last
+flop of its chain and ``scan_en``.
 Every input reaches a register through a buffer and at most the control logic of its
 protocol, and the handshake inputs also reach the enables of their clock gates.
 
@@ -828,7 +829,8 @@ protocol, and the handshake inputs also reach the enables of their clock gates.
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - ``clk``, and ``hclk`` for chain 8
      - 4 ns in both modes
-     - the first and last flops of each chain (see Scan)
+     - the first and last flops of each chain, and the AND2 gates ``scan_out_gate_0`` to
+       ``scan_out_gate_7`` at ``scan_out[7:0]`` (see Scan)
 
 In shift mode every other port also has 4 ns in and out on its own clock.
 ``haddr[1:0]``, ``haddr[31:8]``, ``htrans[0]``, ``hburst`` and ``hprot`` are not decoded
@@ -894,9 +896,8 @@ The scan flops have only an inverting output, so a chain with an odd number of f
 (chain 8) returns its input inverted.
 
 ``scan_out`` is a test output.
-Outside scan shift each ``scan_out`` shows the last register of its chain and is
-undefined after reset (interface specification, port table); a chain may end on a
-register without a reset.
+Outside scan shift each ``scan_out`` is undefined (interface specification, port table),
+so a chain may end on a register without a reset.
 In run 10 the final ECO's AND2 gates hold ``scan_out[7:0]`` low while ``scan_en`` is
 low, and ``scan_out[8]``, not gated, shows ``TILE_ENABLE`` bit 0
 (``u_ahb_slave.tile_enable[0]_reg``), which ``hresetn`` sets; the interface does not

@@ -416,8 +416,7 @@ Ports
      - 9, 9
      -
      - scan chains; chain 8 holds the ``hclk`` flops; outputs tied low in the RTL.
-       Outside scan shift each ``scan_out`` shows the last register of its chain and is
-       undefined after reset.
+       Outside scan shift each ``scan_out`` is undefined.
 
 Every functional output comes from a register.
 

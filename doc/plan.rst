@@ -517,9 +517,9 @@ No chain mixes clocks, and no chain ends on the first stage of a synchronizer.
 The pins ``scan_out[7:0]`` are driven through an AND2 with ``scan_en``, added by the
 flow's final ECO stage, so that they are low in functional mode, as the RTL ties them.
 Chain 8 ends on ``TILE_ENABLE`` bit 0, which ``hresetn`` sets, and its pin is not gated.
-The interface promises neither value: outside scan shift each ``scan_out`` shows the
-last register of its chain and is undefined after reset, so no chain needs to end on a
-register with a reset.
+The interface promises neither value: outside scan shift each ``scan_out`` is undefined
+(interface specification, port table), so no chain needs to end on a register with a
+reset.
 
 RTL freeze
 ----------
